@@ -218,6 +218,12 @@ is passed per cycle in round-robin order.
 
 **Issue.** A passed range is compared with the 8 queued ranges and, through the
 tracker's check port, with the 24 tracker entries, and is dropped on an overlap.
+The compares run in the cycle in which the range is offered, ahead of its
+check, and their results are registered. In the check cycle an entry released
+since then is masked by its valid bit. An entry loaded since then held no range
+at the compare, and its new range is compared directly: the range enqueued by
+the previous check, or the head just allocated to the tracker, which stays in
+the queue until the end of the check cycle.
 In cycle a the head takes the lowest free tracker entry. At the end of a + 1 the
 prefetch request register near the east edge is loaded, and the request is
 offered from a + 2. Allocation waits while that register holds a request that is not being
@@ -271,7 +277,8 @@ sweep, including the cycles in which it only clears valid flops.
      - Action
    * - v
      - request seen while idle. Its fields and decoded range mask are
-       registered with ready still low
+       registered with ready still low. The fields are loaded in every idle
+       cycle, so the port's valid does not reach their load enable
    * - v + 1
      - ``inval_req_ready`` high
    * - c (>= v + 1)
