@@ -246,7 +246,7 @@ set database $build/route/$top.odb
 set spef $out/$top.spef
 foreach mode $needed {
   set design_repair [expr {$mode eq "func" && $electrical}]
-  eco_session fix_$mode [string map [list MODE $mode DATABASE $database SPEF $spef DESIGN $design_repair] {
+  eco_session fix_$mode [string map [list MODE $mode DATABASE [list $database] SPEF [list $spef] DESIGN $design_repair] {
     eco_load DATABASE SPEF MODE
     lassign [eco_misses MODE $out/before_MODE.rpt] setup hold slew capacitance
     set before [eco_net_shapes]
