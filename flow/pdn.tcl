@@ -37,8 +37,7 @@ set m5_period 0.768
 set first_column [expr {$stack_x0 + ceil(($core_lx + 1.0 - $stack_x0) / $m5_period) * $m5_period}]
 set m5_offset [expr {$first_column + 0.012 - $core_lx}]
 
-# Space M9 pairs evenly with one pair at each end of the core, since pdngen trims the M8 straps
-# to the outermost M9 strap of their net
+# Space M9 pairs evenly with one pair at each end of the core
 set m9_width 1.6
 set m9_pair 4.0
 set m9_pairs [expr {max(2, round($core_width / 20.0) + 1)}]
@@ -47,13 +46,16 @@ set m9_offset [expr {1.0 + $m9_width / 2}]
 puts [format "pdn: %d M9 pairs %.2f um apart" $m9_pairs $m9_pitch]
 
 # Standard cell grid: rails on M1 and M2, straps on M5, and the mesh on M8 and M9 with the
-# block's supply pins on M9. M6 and M7 carry no strap.
+# block's supply pins on M9. M6 and M7 carry no strap. Each net has an M8 strap every 5.376 um,
+# so that an M5 strap meets its net on M8 that often and gets six or seven stacks there. The M8
+# straps stay under 1.805 um wide, above which a V7 landing needs two cuts, and 1.088 um apart,
+# above the 1.0 um spacing of wide M8.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pair - $m5_width}] \
   -pitch $m5_pitch -offset [format %.3f $m5_offset]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.776 -pitch 10.752 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.088 -pitch 5.376 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pair - $m9_width}] \
   -pitch [format %.2f $m9_pitch] -offset [format %.2f $m9_offset]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -62,12 +64,43 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Space the V8 cuts 114 nm apart, which the deck requires
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the M4 supply stripes of every SRAM and register file to the M5 straps above them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeregfile_32x46} \
+# Join the M4 supply stripes of every SRAM to the M5 straps above them
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_128x64} \
   -halo {0 0 0 0} -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+# Cover each register file with M5 straps of both nets 0.768 um apart, on stack columns. A
+# register file draws about 5 mW through 6 um of width, more than the two core straps over it
+# and their stacks can carry. The straps keep 0.2 um from the macro edges, where the signal
+# pins are.
+set clearance 0.2
+set buffer_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+  set box [$inst getBBox]
+  set inst_lx [expr {[$box xMin] / double($dbu)}]
+  set west [expr {$inst_lx + $clearance + $m5_width / 2}]
+  set east [expr {[$box xMax] / double($dbu) - $clearance - $m5_width / 2}]
+  set first [expr {$stack_x0 + 0.012 + ceil(($west - $stack_x0 - 0.012) / $m5_period) * $m5_period}]
+  set count [expr {int(floor(($east - $first) / $m5_period + 1e-6)) + 1}]
+  set grid buffer_[incr buffer_count]
+  set pattern [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] \
+    -halo {0 0 0 0} -grid_over_boundary
+  foreach name {VDD VSS} index {0 1} {
+    set offset [expr {$first + $index * $m5_period - $inst_lx}]
+    add_pdn_stripe -grid $grid -layer M5 -nets $name -width $m5_width \
+      -pitch [expr {2 * $m5_period}] -offset [format %.3f $offset] \
+      -number_of_straps [expr {($count + 1 - $index) / 2}]
+  }
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  puts [format "pdn: %s gets %d M5 straps from x = %.3f um" [$inst getName] $count $first]
+}
+
+# Build the grid untrimmed. Trimming runs before the stacks below exist, so it would cut each M8
+# strap back to the outermost M9 strap of its net and each M5 strap back to its last rail via,
+# which leaves straps at the core edges and beside the macros without a stack.
+pdngen -skip_trim
 
 # Collect the strap rectangles of a net on one layer
 proc straps {net layer} {
@@ -95,7 +128,11 @@ foreach name {VDD VSS} {
   set net [$block findNet $name]
   set swire [odb::dbSWire_create $net ROUTED]
   set count 0
-  foreach m5 [straps $net M5] {
+  set fewest ""
+  set bare 0
+  set m5_straps [straps $net M5]
+  foreach m5 $m5_straps {
+    set strap_count 0
     set x_low [expr {[$m5 xMin] + 12}]
     set x_high [expr {[$m5 xMax] - 12}]
     foreach m8 [straps $net M8] {
@@ -111,13 +148,17 @@ foreach name {VDD VSS} {
           odb::dbSBox_create $swire $via78 $x $y STRIPE
           odb::dbSBox_create $swire $m6 [expr {$x - 36}] [expr {$y - 16}] [expr {$x + 36}] [expr {$y + 16}] STRIPE
           odb::dbSBox_create $swire $m7 [expr {$x - 16}] [expr {$y - 36}] [expr {$x + 16}] [expr {$y + 36}] STRIPE
-          incr count
+          incr strap_count
         }
       }
     }
+    incr count $strap_count
+    if {$strap_count == 0} { incr bare }
+    if {$fewest eq "" || $strap_count < $fewest} { set fewest $strap_count }
   }
-  puts "pdn: $name has $count via stacks from M5 to M8"
-  if {$count == 0} { error "pdn: $name has no via stack from M5 to M8" }
+  puts "pdn: $name has $count via stacks from M5 to M8, at least $fewest on each of\
+    [llength $m5_straps] M5 straps"
+  if {$bare} { error "pdn: $bare M5 straps of $name have no via stack to M8" }
 }
 
 # Check that no supply shape on M6 or M7 lies within a track of a reserved one
