@@ -246,9 +246,15 @@ set database $build/route/$top.odb
 set spef $out/$top.spef
 foreach mode $needed {
   set design_repair [expr {$mode eq "func" && $electrical}]
-  eco_session fix_$mode [string map [list MODE $mode DATABASE [list $database] SPEF [list $spef] DESIGN $design_repair] {
+  set body [string map [list MODE $mode DATABASE [list $database] SPEF [list $spef] DESIGN $design_repair] {
     eco_load DATABASE SPEF MODE
     lassign [eco_misses MODE $out/before_MODE.rpt] setup hold slew capacitance
+
+    # Leave the database alone when an earlier mode's repair has met this one too
+    if {$setup >= 0 && $hold >= 0 && !DESIGN} {
+      puts "eco: MODE meets setup and hold on DATABASE, nothing to repair"
+      exit 0
+    }
     set before [eco_net_shapes]
     rules_padding
     remove_fillers
@@ -282,6 +288,23 @@ foreach mode $needed {
       }
     }
     puts "eco: MODE repair touched $touched nets"
+
+    # Free the nets of pins that lost their access points in an earlier attempt
+    if {[file exists $out/access_pins_MODE.txt]} {
+      set stream [open $out/access_pins_MODE.txt]
+      foreach name [split [string trim [read $stream]] \n] {
+        set pin [$block findITerm $name]
+        if {$pin eq "NULL"} {
+          error "eco: no pin $name"
+        }
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "eco: rerouting [$net getName] for the access of $name"
+        }
+      }
+      close $stream
+    }
     global_route -end_incremental -congestion_report_file $out/congestion_MODE.rpt
     detailed_route -output_drc $out/route_drc_MODE.rpt -droute_end_iter 30 -verbose 1
     filler_placement $fill_cells
@@ -291,6 +314,28 @@ foreach mode $needed {
     write_def $out/$top.def
     puts "eco: wrote $out/$top.odb"
   }]
+
+  # The detailed router can stop on a pin of an untouched net that has lost its
+  # access point next to a moved cell (DRT-1231). Reroute that net as well and
+  # repeat, up to four times.
+  file delete -force $out/access_pins_$mode.txt
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {eco_session fix_$mode $body} message]} {
+      break
+    }
+    set stream [open $out/fix_$mode.log]
+    set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$attempt == 4 || ![llength $pins]} {
+      error $message
+    }
+    set stream [open $out/access_pins_$mode.txt a]
+    foreach {line pin} $pins {
+      puts $stream $pin
+      puts "eco: $pin has no access point, its net is rerouted in attempt [expr {$attempt + 1}]"
+    }
+    close $stream
+  }
   set database $out/$top.odb
   set spef ""
 }
