@@ -64,6 +64,61 @@ proc cts_free_test_ports {} {
   return $held
 }
 
+# Split every net that loads more clock-gate test enables than the limit into
+# groups by height, one buffer a group. The split gates spread one enable net
+# over a unit's area, and its routed wire slowed the far pins past the slew
+# limit (325 ps against 320 ps in run 10), which repair on estimated
+# parasitics did not foresee.
+proc cts_split_test_enable {limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 2 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      incr count
+      set buffer [odb::dbInst_create $block $master test_enable_buffer_$count]
+      set output [odb::dbNet_create $block test_enable_$count]
+      set x 0
+      set y 0
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      foreach load $group {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $output
+        incr x $load_x
+        incr y $load_y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "cts: $count test-enable buffers, at most $limit loads each"
+}
+
 proc cts_sta_pin {iterm} {
   sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -716,6 +771,8 @@ puts "cts: wrote $out/tree.odb"
 cts_session repair_func {
   cts_load $out/tree.odb func {slow fast}
   rules_padding
+  cts_split_test_enable 16
+  estimate_parasitics -placement
   set held [cts_free_test_ports]
   repair_design
   foreach {port value} $held {

@@ -301,11 +301,30 @@ proc scan_connect_chain {chain index} {
   if {$input eq "NULL" || $output eq "NULL"} {
     error "scan: scan_in\[$index\] or scan_out\[$index\] is missing"
   }
-  set net [$input getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $input connect $net
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $input connect $port_net
   }
+  if {[llength [$port_net getITerms]]} {
+    error "scan: scan_in\[$index\] already drives logic"
+  }
+
+  # Receive the port through a buffer, as buffer_ports does for the others
+  set first [lindex $chain 0]
+  regexp {_[A-Z]+$} [[$first getMaster] getName] suffix
+  set buffer [odb::dbInst_create $block [scan_buffer_master $suffix] scan_in_buffer_$index]
+  set net [odb::dbNet_create $block scan_in_buffered_$index]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $port_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  lassign [scan_port_center "scan_in\[$index\]"] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   foreach inst $chain {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
