@@ -43,7 +43,7 @@ $(eval $(call stage,floorplan,flow/floorplan.tcl flow/common.tcl constraints/tpe
 $(eval $(call stage,pdn,flow/pdn.tcl flow/common.tcl,floorplan,$(OPENROAD) flow/pdn.tcl))
 $(eval $(call stage,place,flow/place.tcl flow/scan.tcl flow/common.tcl constraints/tpe_func.sdc constraints/tpe_shift.sdc,pdn,$(OPENROAD) flow/place.tcl))
 $(eval $(call stage,cts,flow/cts.tcl flow/common.tcl flow/rules.tcl constraints/tpe_func.sdc constraints/tpe_shift.sdc,place,$(OPENROAD) flow/cts.tcl))
-$(eval $(call stage,route,flow/route.tcl flow/common.tcl flow/rules.tcl constraints/tpe_func.sdc constraints/tpe_shift.sdc,cts,$(OPENROAD) flow/route.tcl))
+$(eval $(call stage,route,flow/route.tcl flow/clock_trunks.tcl flow/common.tcl flow/rules.tcl constraints/tpe_func.sdc constraints/tpe_shift.sdc,cts,$(OPENROAD) flow/route.tcl))
 $(eval $(call stage,eco,flow/eco.tcl flow/common.tcl flow/rules.tcl constraints/tpe_func.sdc constraints/tpe_shift.sdc,route,$(OPENROAD) flow/eco.tcl))
 $(eval $(call stage,final,flow/finish.tcl flow/stream.py flow/common.tcl flow/rules.tcl constraints/tpe_func.sdc constraints/tpe_shift.sdc,eco,$(OPENROAD) flow/finish.tcl))
 

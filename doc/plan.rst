@@ -524,7 +524,15 @@ gated. Each gate is an ICGx2 cell that drives at most 32 flops directly on one
 leaf net, and its enable is exactly the load condition of those flops, so no
 enable mux stands behind it. The gate's test enable is ``scan_en`` or
 ``test_mode``. ``pclk`` also enters on the south edge and feeds a small tree for
-the APB registers.
+the APB registers. After the tree is built, each test-enable net that reaches
+more than 16 gates is split into groups by height, with a buffer for each group.
+The split gates spread one enable over a unit's area, and its routed wire is
+too slow at the far pins without the split.
+
+The trunk nets are routed in detail before every other net. M2 to M5 are
+blocked outside a window of 0.2 um around each of their pins, and their guides
+are moved up to M6 and M7 apart from one via stack at each pin. The other nets
+are then routed around them.
 
 Threshold voltages
 ==================

@@ -115,6 +115,7 @@ proc route_session {name body} {
   set stream [open $script w]
   puts $stream [list source $root/flow/common.tcl]
   puts $stream [list source $root/flow/rules.tcl]
+  puts $stream [list source $root/flow/clock_trunks.tcl]
   foreach variable {out dont_use hold_cells fill_cells setup_floor} {
     puts $stream [list set $variable [set ::$variable]]
   }
@@ -213,13 +214,37 @@ if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)] && $::env(STOP_AFTER_GLOBAL_ROU
   puts "route: stopped after global route as asked"
 } else {
   # Fill every gap with decap and filler cells before detailed routing, so the
-  # router sees their shapes, then route in detail with the pinned thread
-  # count. Violations that outlast 30 iterations have stood against macro
-  # pins, which no further iteration moves.
-  route_session detail {
+  # router sees their shapes. Route the clock trunks first and alone, with
+  # M2 to M5 blocked outside a window of 0.2 um around each of their pins,
+  # then remove the blockages and route everything else. The router keeps
+  # a net that is already routed through its first three iterations and
+  # only reroutes it later next to a violation. The trunk pass stops after
+  # 8 iterations, since what remains then stands against the temporary
+  # blockages.
+  route_session trunks {
     route_load $out/global_route.odb func
     filler_placement $fill_cells
     check_placement -verbose
+    global_connect
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set trunks [rules_clock_trunk_nets]
+    trunk_lift_guides $trunks
+    set saved [trunk_set_aside_guides $trunks]
+    set windows [trunk_pin_windows $trunks [expr {round(0.2 * $dbu)}] [expr {round(0.04 * $dbu)}]]
+    set blockages [trunk_block_outside {M2 M3 M4 M5} $windows]
+    detailed_route -output_drc $out/route_trunks_drc.rpt -droute_end_iter 8 -verbose 1
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+    trunk_restore_guides $saved
+    write_db $out/trunks.odb
+  }
+
+  # Route the rest in detail with the pinned thread count. Violations that
+  # outlast 30 iterations have stood against macro pins, which no further
+  # iteration moves.
+  route_session detail {
+    route_load $out/trunks.odb func
     global_connect
     detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 30 -verbose 1
     set violations 0
