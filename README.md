@@ -9,71 +9,77 @@ ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with about 50,000 cells and 18 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-Routed layout, run 8 (commit cbd359a), cells only: the sixteen tag and data
+Routed layout, run 11 (commit a6b18a3), cells only: the sixteen tag and data
 ways stand in four columns at the north edge, the completion buffer pair to
 their east. Colours show the units: stream table red, staging green, tracker
 cyan, issue queue yellow, lookup blue, APB dark grey, unnamed logic light grey.
 
 ## Targets and results
 
-| Target | Specification | Result | Run, commit |
-|---|---|---|---|
-| Core clock, func, SS | 1.25 ns | WNS +59.8 ps, TNS 0, ideal clocks | run 4, 5761981 |
-| Scan shift, SS | 5 ns | WNS +1001.0 ps, TNS 0, ideal clocks | run 4, 5761981 |
-| Core clock after the tree, SS | 1.25 ns | WNS +3.3 ps (func), +195.8 ps (shift), estimated parasitics | run 5, cbd359a |
-| Core clock at global route, SS | 1.25 ns | WNS +0.3 ps, TNS 0, no overflow | run 6 |
-| Core clock after detailed route, SS | 1.25 ns | WNS -36.5 ps, TNS -243.5 ps, 12 router violations | run 8, cbd359a |
-| Hold at FF | met | +9.5 ps after the tree, +5.3 ps at global route, +0.8 ps routed | runs 5, 6 and 8 |
-| Macro clock ahead of its flops, FF | 30 to 60 ps | 30.3 to 58.2 ps | run 5, cbd359a |
-| Cells | about 50,000 | 50,135 after synthesis (`STREAMS` = 32) | run 2, 38cc954 |
-| Macros | 18 | 16 fakeram7_128x64, 2 fakeregfile_32x46 | run 2 |
-| Starting utilization | 56%, 1.5:1 | 56.0%, core 189.216 x 126.090 um | run 2 |
-| SLVT share | at most 35% | 14.5% placed, 10.9% after the tree | runs 4 and 5 |
-| Stream updates per 1000 cycles | at least 1000 | 1000 | bench workload, dbdc589 |
-| Prefetches per 1000 cycles | at least 500 | 500 | bench workload, dbdc589 |
-| Lookups per 1000 free cycles | at least 1000 | 1000 | bench workload, dbdc589 |
-| Staged hit latency | at most 6 cycles | 5 | bench workload, dbdc589 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | sign-off function run, f56f9f4 |
-| Coverage | 90% of lines and branches | 100% of 788 lines, 100% of 256 branches | sign-off function run, f56f9f4 |
-| Static IR drop | 2.5% per rail | not run yet | |
-| Conformance to the three rules | zero violations | padding 0, reserved tracks 0, clock layers 474 segments off M6/M7 in 67 of 124 trunk nets | run 8, `make reports` |
-| Macro clock ahead of its flops, routed | 30 to 60 ps | 19 of 20 pins inside at FF (tag way 3 at 60.2); 14 pins 60.5 to 94.6 ps ahead at SS | run 8, `make reports` |
-| Detailed route, run 9 | no violations | 0 router violations with 2.16 um between stacked macros; func -14.1 ps, hold -1.5 ps before ECO | run 9, 29076e8 |
-| Sign-off at SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL on the run 8 database: 22 checks pass; slack (-15.3 ps), electrical (7 pins at 0.324 ns), routing (12 markers), IR drop (VDD 5.86%, VSS 23.35%) and record fail; power 81.1 mW (estimate) | full run on run 8, c3215c3 |
+Figures come from run 11 (flow of commit a6b18a3, RTL frozen at 4efb5dc) and
+its full sign-off run, unless the row names another run. Timing, power and IR
+drop rest on the macros' typical-only views and are estimates.
 
-Timing figures rest on the macros' typical-only timing views and are estimates.
-The bench figures come from `signoff run signoff/tpe.toml --only
-lock,design,bench,mutants`.
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Core clock, func, SS | 1.25 ns, 35 ps uncertainty | setup +0.2 ps, TNS 0, extracted | run 11, sign-off |
+| Hold, func and shift | met at SS and FF, 8 ps uncertainty | +11.4 ps at SS, +2.0 ps at FF | run 11, sign-off |
+| Scan shift, SS | 5 ns | setup +836.6 ps | run 11, final stage |
+| Electrical (slew, capacitance, fanout, port buffers) | the kit's limits | pass | run 11, sign-off |
+| DRC, LVS | kit deck | 0 judged DRC markers on the 56 sampled windows; LVS clean | run 11, sign-off |
+| Detailed route | no violations | 0 router violations, 0 opens, 0 shorts, 562 mm of wire | run 11 |
+| Static IR drop | 2.5% per rail | VDD 1.14%, VSS 1.21% (estimate) | run 11, sign-off |
+| Power at TT, workload | recorded | 81.2 mW, of which macros 65.9 mW (estimate) | run 11, sign-off |
+| Conformance: padding | 0 violations | 0 | run 11, `make reports` |
+| Conformance: reserved tracks | 0 violations | 0 | run 11, `make reports` |
+| Conformance: clock trunks on M6/M7 | 0 violations | 19 segments in 4 of 122 trunk nets (open) | run 11, `make reports` |
+| Macro clock ahead of its flops | 30 to 60 ps (plan) | inside at SS; 14 pins 19.5 to 26.3 ps at FF (open) | run 11, `make reports` |
+| SLVT share | at most 35% | 12.1% of 55,254 cells | run 11, `make reports` |
+| Cells | about 50,000 | 51,325 after synthesis (`STREAMS` = 32), 55,254 routed | run 11 |
+| Macros | 18 | 16 fakeram7_128x64, 2 fakeregfile_32x46 | |
+| Outline | 1.5:1, 56% starting utilization | die 193.968 x 131.760 um, core 189.648 x 126.360 um (1.501:1) at 55.9%; 62.1% routed | run 11 |
+| Stream updates per 1000 cycles | at least 1000 | 1000 | bench workload |
+| Prefetches per 1000 cycles | at least 500 | 500 | bench workload |
+| Lookups per 1000 free cycles | at least 1000 | 1000 | bench workload |
+| Staged hit latency | at most 6 cycles | 5 | bench workload |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | run 11, sign-off |
+| Coverage | 90% of lines and branches | 100% | run 11, sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`runs/signoff_run11.txt`); two own checks open, see Status | run 11 |
 
 ## Status
 
+The RTL is frozen at commit 4efb5dc. Its outline, from the floorplan of that
+netlist, is a die of 193.968 x 131.760 um and a core of 189.648 x 126.360 um
+(1.501:1) at 55.9% starting utilization.
+
 Closed: the specification and interface, the Murphi models, the reference
-model and the bench (11 runs, all passing, 100% line and branch coverage), the
-RTL at full size, constraints for both modes, and the flow through placement
-with scan, which meets timing with ideal clocks in both modes. The early
-sign-off on the placed database passes. The clock trees meet setup and hold
-with estimated parasitics, and global routing has no overflow.
+model and the bench, the RTL at full size, constraints for both modes, and the
+flow from synthesis to GDS and the hand-off views (`make final`). On run 11's
+final database the full `signoff` run passes every check that applies: setup
+and hold in both modes at SS, TT and FF, electrical, routing, DRC on the
+sampled windows, LVS, IR drop, power, crossings, equivalence, gate-level
+simulation, bench, coverage and mutants. The record run wrote
+`runs/signoff.csv`. The scan shift simulation, the four-state simulation and
+the Vt count pass.
 
-The first full sign-off run (on the run 8 database, after its ECO) is recorded
-in `signoff/pending`, one row a miss. Run 9 (29076e8) placed, built the tree
-and routed the new floorplan with no router violation; its ECO stopped in the
-shift-mode session (`eco_load` loses its empty SPEF argument), so it has no
-GDS or sign-off yet. RTL changes for the two worst paths are not landed, and
-the RTL is not frozen.
+Open, and listed in `signoff/pending` as the project's own rows:
 
-Earlier state: detailed routing ended with 12 M4 spacing markers where stacked macros
-abut (the floorplan must leave a row between them) and with setup 36.5 ps
-short after extraction (run 8); the clock-layer rule fails on 474 trunk wire
-segments below M6, and macro clock pins sit too early at SS; the ECO and
-finishing stages, GDS and hand-off views, the full sign-off run with
-extracted parasitics at SS, TT and FF, IR drop, the conformance report on a
-routed database, and RTL freeze. The design is not signed off.
-The block is flat, so flat timing across a hierarchy does not apply to it.
+- The clock-trunk rule. 19 wire segments of 4 trunk nets lie off M6 and M7
+  (9 joins between nearby pins, 8 pin runs over 1 um, 2 short jogs). The
+  conformance report fails, so exit criterion 2 is not met.
+- The macro clock arrivals. Fourteen macro clock pins are 19.5 to 26.3 ps ahead
+  of their flops at FF, under the plan's 30 ps. Sign-off's hold and setup
+  checks pass with them.
+
+The design is therefore not signed off: the sign-off command passes, but two
+of the project's own checks fail.
 
 ## Known weaknesses
 
 These were found by reasoning, probes or tests, and are not fixed.
 
+- Setup at SS passes by 0.2 ps and hold by 2.0 ps, which leaves no margin for
+  the typical-only macro views that both rest on.
 - Mutant survivors. 12 (the CTRL request synchronizer's first stage has no
   reset) and 97 (`u_regs.start` no longer waits for the transfer in flight)
   only move CTRL and snapshot transfers by a cycle within the specification's
@@ -84,20 +90,19 @@ These were found by reasoning, probes or tests, and are not fixed.
   specification does not bound. The race of R1 (an install two cycles behind a
   hitting lookup on one way) is covered statistically, not forced. Staged
   contents near an invalidation are checked by the hit rule only, not exactly.
-- The worst placed path runs from `prefetch_req_ready` through the allocation
-  decision to the tracker's kill masks (+59.8 ps, ideal clocks).
 - A range checked in the same cycle as an overlapping tracker entry is
   released is dropped, and the issue queue reports full one range early.
 - `inval_cpl_valid` depends on the lookup unit's held-response flop through
   logic that crosses the block.
 - A core reset within about two `pclk` cycles of a snapshot capture can let
-  the APB side sample changing bits; sign-off does not judge reset crossings.
-- The M5 to M8 via stacks of the power grid add the DRC class V7.M8.AUX.2,
-  seen on a clip of the grid with the kit's deck; the full DRC has not run.
+  the APB side sample changing bits. Sign-off does not judge reset crossings.
+- The DRC deck runs on 56 of the die's 280 windows. 24,443 markers (run 11) in rules
+  that stock blocks break too are not judged.
+- In the ECO stage, a second repair session on the repaired database made the
+  detailed router start over (2.8 million markers in run 10). The stage now
+  runs only the sessions whose mode still misses.
 - The global placer pads every cell by one site, since it takes one padding for
-  all cells; detailed placement pads only the cells the rule names.
-- The reserved-track blockages would appear in a LEF abstract unless the
-  hand-off step leaves them out.
+  all cells. Detailed placement pads only the cells the rule names.
 - The Murphi models show that draining is possible from every state, not that
   it happens under a fair environment, and they leave out the features listed
   in the plan.
@@ -117,6 +122,8 @@ broken copies. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one flow stage each, rerun only when its inputs' content changed |
 | `make global-route` | global routing alone, to judge congestion and timing |
+| `make views` | the hand-off views in `build/final/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDC files |
+| `make signoff` | the flow to GDS, the full `signoff` run and every own check (about 90 minutes on 8 threads) |
 | `make reports`, `xcheck`, `scan-sim`, `faults` | own checks: rules conformance, Vt mix, clock report, four-state simulation, scan shift, and their fault scripts |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make early` | early sign-off on the placed database |
