@@ -72,7 +72,9 @@ Open, and listed in `signoff/pending` as the project's own rows:
   checks pass with them.
 
 The design is therefore not signed off: the sign-off command passes, but two
-of the project's own checks fail.
+of the project's own checks fail. The block is flat, so flat timing across a
+hierarchy does not apply to it. The kit has no antenna rules, so the sign-off's
+antenna check has nothing to judge.
 
 ## Known weaknesses
 
