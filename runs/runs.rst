@@ -286,3 +286,20 @@ The macro clock arrivals are unchanged from run 10, 19.5 to 26.3 ps ahead at FF
 for 14 pins, although the tree stage places them about 35 ps ahead on its
 estimated wires.
 
+
+A scratch trial on run 11's global route, not landed, rewrote the trunk wires
+as FIXED after the trunk pass, so that the main pass cannot rip them up, and
+widened each pin window across the M3 to M5 supply straps that crossed it (222
+crossings). Its detailed route ended with no violation and 2 trunk segments,
+both M5 jogs of about 0.2 um through another trunk net's pin window, with func
+setup at -7.1 ps before the ECO. The cause of the 4.8 um run on
+``clknet_0_pclk`` and of the join on ``clknet_2_2_0_clk`` was an M5 supply strap
+over their pins, which left no room for a via stack inside the window.
+
+``make signoff THREADS=8`` on a clean clone of 189e7ef, continuing from the
+placement that its CI run had built, took 86 minutes and gave the same
+figures at every stage as run 11. Its sign-off run gave SIGNOFF PASS (28
+checks, with lock not applicable outside the project's own folder). The target
+ended with status 1, because the conformance report and the clock report fail
+as listed in ``signoff/pending``. The four-state and scan shift simulations,
+the 7 fault scripts, the Vt count and both Murphi models passed.

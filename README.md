@@ -72,7 +72,9 @@ Open, and listed in `signoff/pending` as the project's own rows:
   checks pass with them.
 
 The design is therefore not signed off: the sign-off command passes, but two
-of the project's own checks fail. The block is flat, so flat timing across a
+of the project's own checks fail. `make signoff` from a clean clone of
+189e7ef reproduced run 11's figures and verdict (see `runs/runs.rst`). The
+block is flat, so flat timing across a
 hierarchy does not apply to it. The kit has no antenna rules, so the sign-off's
 antenna check has nothing to judge.
 
@@ -103,6 +105,8 @@ These were found by reasoning, probes or tests, and are not fixed.
 - In the ECO stage, a second repair session on the repaired database made the
   detailed router start over (2.8 million markers in run 10). The stage now
   runs only the sessions whose mode still misses.
+- The own checks keep their scratch files under `/var/cache/tpe-work/checks`
+  unless `WORK` is set, so two checkouts on one machine share that folder.
 - The global placer pads every cell by one site, since it takes one padding for
   all cells. Detailed placement pads only the cells the rule names.
 - The Murphi models show that draining is possible from every state, not that
@@ -138,8 +142,8 @@ fixed count. `build/` holds every result and can be a link to a cache folder.
 
 The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the
-Debian package `rumur`.
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model`, and so
+`make signoff`, needs the Debian package `rumur`.
 
 ## Layout
 
