@@ -74,9 +74,8 @@ Open, and listed in `signoff/pending` as the project's own rows:
 The design is therefore not signed off: the sign-off command passes, but two
 of the project's own checks fail. `make signoff` from a clean clone of
 189e7ef reproduced run 11's figures and verdict (see `runs/runs.rst`). The
-block is flat, so flat timing across a
-hierarchy does not apply to it. The kit has no antenna rules, so the sign-off's
-antenna check has nothing to judge.
+block is flat, so flat timing across a hierarchy does not apply to it. The kit
+has no antenna rules, so the sign-off's antenna check has nothing to judge.
 
 ## Known weaknesses
 
