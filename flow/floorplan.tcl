@@ -25,13 +25,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 1.5:1 core for 56% utilization in whole rows. The top edge sits on a multiple of 2.16 um,
-# where rows, the M4 tracks and the macros' M4 pins line up, and the bottom margin takes the rest.
+# Keep the core outline fixed at RTL freeze: 189.648 x 126.360 um (1.501:1), first sized as a
+# 1.5:1 core for 56% utilization of the frozen netlist in whole rows. The top edge sits on a
+# multiple of 2.16 um, where rows, the M4 tracks and the macros' M4 pins line up, and the bottom
+# margin takes the rest.
 set utilization 0.56
-set aspect 1.5
 set target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($target / $aspect) / 0.27) * 0.27}]
-set core_width [expr {round($core_height * $aspect / 0.432) * 0.432}]
+set core_height 126.360
+set core_width 189.648
 set margin 2.16
 set core_lx $margin
 set core_ux [expr {$margin + $core_width}]
