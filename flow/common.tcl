@@ -88,3 +88,38 @@ proc require_rules {procedures} {
 proc snap {value grid} {
   expr {floor($value / $grid + 1e-6) * $grid}
 }
+
+# Run a script in a fresh session with the given flow files and variables and
+# every procedure named after the stage, and echo its progress
+proc run_session {stage name files variables body} {
+  global out root
+  set script $out/$name.tcl
+  set stream [open $script w]
+  puts $stream [list source $root/flow/common.tcl]
+  foreach file $files {
+    puts $stream [list source $root/flow/$file]
+  }
+  foreach variable $variables {
+    puts $stream [list set $variable [set ::$variable]]
+  }
+  foreach procedure [info procs ${stage}_*] {
+    if {$procedure ne "${stage}_session"} {
+      puts $stream [list proc $procedure [info args $procedure] [info body $procedure]]
+    }
+  }
+  puts $stream $body
+  close $stream
+  set log $out/$name.log
+  puts "$stage: running $name, log in $log"
+  set code [catch {exec openroad -exit -no_init -threads $::env(THREADS) $script >& $log}]
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp [format {^(%s:|rules:|Error|\[ERROR)} $stage] $line]} {
+      puts "  $line"
+    }
+  }
+  close $stream
+  if {$code} {
+    error "$stage: $name failed"
+  }
+}

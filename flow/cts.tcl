@@ -340,36 +340,9 @@ proc cts_area_report {} {
     [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * $area / $core_area}]]
 }
 
-# Run a script in a fresh session, with this file's procedures, and echo its progress
+# Run a session with the rules and this stage's settings
 proc cts_session {name body} {
-  global out root
-  set script $out/$name.tcl
-  set stream [open $script w]
-  puts $stream [list source $root/flow/common.tcl]
-  puts $stream [list source $root/flow/rules.tcl]
-  foreach variable {out dont_use hold_cells} {
-    puts $stream [list set $variable [set ::$variable]]
-  }
-  foreach procedure [info procs cts_*] {
-    if {$procedure ne "cts_session"} {
-      puts $stream [list proc $procedure [info args $procedure] [info body $procedure]]
-    }
-  }
-  puts $stream $body
-  close $stream
-  set log $out/$name.log
-  puts "cts: running $name, log in $log"
-  set code [catch {exec openroad -exit -no_init -threads $::env(THREADS) $script >& $log}]
-  set stream [open $log]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^(cts:|rules:|Error|\[ERROR)} $line]} {
-      puts "  $line"
-    }
-  }
-  close $stream
-  if {$code} {
-    error "cts: $name failed"
-  }
+  run_session cts $name {rules.tcl} {out dont_use hold_cells} $body
 }
 
 # Split a list of {iterm x y} in halves across its longer side until each part

@@ -163,36 +163,9 @@ proc eco_net_shapes {} {
   return $shapes
 }
 
-# Run a script in a fresh session, with this file's procedures, and echo its progress
+# Run a session with the rules and this stage's settings
 proc eco_session {name body} {
-  global out root
-  set script $out/$name.tcl
-  set stream [open $script w]
-  puts $stream [list source $root/flow/common.tcl]
-  puts $stream [list source $root/flow/rules.tcl]
-  foreach variable {out dont_use hold_cells fill_cells} {
-    puts $stream [list set $variable [set ::$variable]]
-  }
-  foreach procedure [info procs eco_*] {
-    if {$procedure ne "eco_session"} {
-      puts $stream [list proc $procedure [info args $procedure] [info body $procedure]]
-    }
-  }
-  puts $stream $body
-  close $stream
-  set log $out/$name.log
-  puts "eco: running $name, log in $log"
-  set code [catch {exec openroad -exit -no_init -threads $::env(THREADS) $script >& $log}]
-  set stream [open $log]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^(eco:|rules:|Error|\[ERROR)} $line]} {
-      puts "  $line"
-    }
-  }
-  close $stream
-  if {$code} {
-    error "eco: $name failed"
-  }
+  run_session eco $name {rules.tcl} {out dont_use hold_cells fill_cells} $body
 }
 
 # Judge the routed database in each mode on extracted parasitics

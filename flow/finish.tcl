@@ -65,36 +65,9 @@ proc final_open_clock_gates {} {
   set_case_analysis 0 $pins
 }
 
-# Run a script in a fresh session, with this file's procedures, and echo its progress
+# Run a session with the rules and this stage's settings
 proc final_session {name body} {
-  global out root
-  set script $out/$name.tcl
-  set stream [open $script w]
-  puts $stream [list source $root/flow/common.tcl]
-  puts $stream [list source $root/flow/rules.tcl]
-  foreach variable {out views source} {
-    puts $stream [list set $variable [set ::$variable]]
-  }
-  foreach procedure [info procs final_*] {
-    if {$procedure ne "final_session"} {
-      puts $stream [list proc $procedure [info args $procedure] [info body $procedure]]
-    }
-  }
-  puts $stream $body
-  close $stream
-  set log $out/$name.log
-  puts "final: running $name, log in $log"
-  set code [catch {exec openroad -exit -no_init -threads $::env(THREADS) $script >& $log}]
-  set stream [open $log]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^(final:|rules:|Error|\[ERROR)} $line]} {
-      puts "  $line"
-    }
-  }
-  close $stream
-  if {$code} {
-    error "final: $name failed"
-  }
+  run_session final $name {rules.tcl} {out views source} $body
 }
 
 # Check placement and supplies, and write the database, netlist and DEF. The

@@ -108,38 +108,14 @@ proc route_legalize {label} {
   check_placement -verbose
 }
 
-# Run a script in a fresh session, with this file's procedures, and echo its progress
+# Run a session with the rules, the trunk procedures and this stage's
+# settings, and log how long it took
 proc route_session {name body} {
-  global out root
-  set script $out/$name.tcl
-  set stream [open $script w]
-  puts $stream [list source $root/flow/common.tcl]
-  puts $stream [list source $root/flow/rules.tcl]
-  puts $stream [list source $root/flow/clock_trunks.tcl]
-  foreach variable {out dont_use hold_cells fill_cells setup_floor} {
-    puts $stream [list set $variable [set ::$variable]]
-  }
-  foreach procedure [info procs route_*] {
-    if {$procedure ne "route_session"} {
-      puts $stream [list proc $procedure [info args $procedure] [info body $procedure]]
-    }
-  }
-  puts $stream $body
-  close $stream
-  set log $out/$name.log
-  puts "route: running $name, log in $log"
   set start [clock seconds]
-  set code [catch {exec openroad -exit -no_init -threads $::env(THREADS) $script >& $log}]
-  set stream [open $log]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^(route:|rules:|Error|\[ERROR)} $line]} {
-      puts "  $line"
-    }
-  }
-  close $stream
-  puts "route: $name took [expr {([clock seconds] - $start) / 60}] min"
-  if {$code} {
-    error "route: $name failed"
+  try {
+    run_session route $name {rules.tcl clock_trunks.tcl} {out dont_use hold_cells fill_cells setup_floor} $body
+  } finally {
+    puts "route: $name took [expr {([clock seconds] - $start) / 60}] min"
   }
 }
 
