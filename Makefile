@@ -95,7 +95,7 @@ scan-sim:
 	bash scripts/scan_shift.sh
 
 faults:
-	bash scripts/faults/run_all.sh
+	CHECK_THREADS=$(CHECK_THREADS) bash scripts/faults/run_all.sh
 
 # Rebuild to GDS and the hand-off views, then run the full sign-off and the own checks. Every
 # part runs even when an earlier one fails, and the target fails if any did.

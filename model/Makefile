@@ -2,7 +2,7 @@
 
 MODELS := invalidation_messages invalidation_pipeline
 
-MODEL_BUILD ?= $(or $(BUILD),/var/cache/tpe-work/model-build)
+MODEL_BUILD ?= $(or $(BUILD),$(CURDIR)/../build/model)
 THREADS ?= 4
 TIME_LIMIT ?= 300
 

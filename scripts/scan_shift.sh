@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
-work=${WORK:-/var/cache/tpe-work/checks/scan}
+work=${WORK:-$build/checks/scan}
 chains=${CHAINS:-$build/place/scan_chains.txt}
 time_limit=${TIME_LIMIT:-600}
 
@@ -47,49 +47,10 @@ fi
 [ -f "$netlist" ] || fail "no netlist $netlist"
 echo "scan: netlist $netlist, chain order $chains"
 
-# Copy the kit's cell models under the LVT, RVT and SLVT names. The timing
-# checks go, and the delayed_* nets that only $setuphold drove are tied to
-# their pins. Flop outputs get 10 ps, so that a flop behind more clock
-# buffers than its neighbour, all of zero delay, still samples the old value.
+# Copy the kit's cell models under the LVT, RVT and SLVT names
 echo "scan: copying the cell models from $kit_models"
-python3 - "$kit_models" "$work/cells.v" << 'EOF' || fail "cannot copy the cell models"
-import glob
-import os
-import re
-import sys
-
-kit, target = sys.argv[1], sys.argv[2]
-paths = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*_RVT_TT_*.v")))
-if len(paths) != 5:
-    sys.exit(f"expected 5 RVT model files, found {len(paths)}")
-
-def convert(match):
-    body = re.sub(r"\n\s*specify\b.*?endspecify", "", match.group(0), flags=re.S)
-    ports = re.search(r"\((.*?)\);", body, re.S).group(1).replace(" ", "").replace("\n", "").split(",")
-    ties = "".join(f"\n\tassign delayed_{port} = {port};" for port in ports if re.search(rf"\bdelayed_{port}\b", body))
-    if ties:
-        body = re.sub(r"(wire delayed_[^;]*;)", lambda declaration: declaration.group(1) + ties, body, count=1)
-    if "altos_dff" in body:
-        body, count = re.subn(r"\n(\s*)(buf|not) \((Q|QN), ", r"\n\1\2 #0.01 (\3, ", body)
-        if count == 0:
-            sys.exit("no output gate found in " + match.group(1))
-    return body
-
-text = ""
-for path in paths:
-    text += re.sub(r"module (\w+_ASAP7_75t_R)\b.*?endmodule", convert, open(path).read(), flags=re.S) + "\n"
-if "specify" in text:
-    sys.exit("a specify block is left")
-with open(target, "w") as stream:
-    for suffix in ("R", "L", "SL"):
-        stream.write(text.replace("_ASAP7_75t_R", "_ASAP7_75t_" + suffix) + "\n")
-
-    # Give tap, fill and decap cells empty modules, from the cell LEF
-    for suffix in ("R", "L", "SL"):
-        lef = open(os.path.join(kit, "../../lef", f"asap7sc7p5t_28_{suffix}_1x_220121a.lef")).read()
-        for name in re.findall(r"^MACRO (\S+)\s*\n\s*CLASS CORE (?:SPACER|WELLTAP)", lef, re.M):
-            stream.write(f"module {name};\nendmodule\n")
-EOF
+python3 scripts/cell_models.py "$kit_models" "$work/cells.v" > "$work/cell_models.log" 2>&1 \
+  || { cat "$work/cell_models.log"; fail "cannot copy the cell models"; }
 
 # Read the chain order and write the bench's chain data
 echo "scan: reading the chain order"

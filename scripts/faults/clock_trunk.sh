@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build}
-work=${WORK:-/var/cache/tpe-work/checks/faults/clock_trunk}
+work=${WORK:-$build/checks/faults/clock_trunk}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -54,7 +54,7 @@ openroad -exit -no_init "$work/break.tcl" > "$work/break.log" 2>&1 || { tail -3 
 grep '^fault' "$work/break.log"
 
 # Check the copy
-DATABASE=$work/bad.odb REPORTS=$work openroad -exit -no_init -threads 4 scripts/conformance.tcl > "$work/check.log" 2>&1
+DATABASE=$work/bad.odb REPORTS=$work openroad -exit -no_init -threads "${CHECK_THREADS:-4}" scripts/conformance.tcl > "$work/check.log" 2>&1
 status=$?
 grep -E '^(conformance|padding|clock layer|reserved)' "$work/check.log" | sed 's/^/  /'
 net=$(cat "$work/planted.txt")

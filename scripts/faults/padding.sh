@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build}
-work=${WORK:-/var/cache/tpe-work/checks/faults/padding}
+work=${WORK:-$build/checks/faults/padding}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -56,7 +56,7 @@ openroad -exit -no_init "$work/break.tcl" > "$work/break.log" 2>&1 || { tail -3 
 grep '^fault' "$work/break.log"
 
 # Check the copy
-DATABASE=$work/bad.odb REPORTS=$work openroad -exit -no_init -threads 4 scripts/conformance.tcl > "$work/check.log" 2>&1
+DATABASE=$work/bad.odb REPORTS=$work openroad -exit -no_init -threads "${CHECK_THREADS:-4}" scripts/conformance.tcl > "$work/check.log" 2>&1
 status=$?
 grep -E '^(conformance|padding|clock layer|reserved)' "$work/check.log" | sed 's/^/  /'
 flop=$(cat "$work/planted.txt")

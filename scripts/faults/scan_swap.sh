@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build}
-work=${WORK:-/var/cache/tpe-work/checks/faults/scan_swap}
+work=${WORK:-$build/checks/faults/scan_swap}
 database=${DATABASE:-$build/place/tpe.odb}
 chains=${CHAINS:-$build/place/scan_chains.txt}
 chain=2

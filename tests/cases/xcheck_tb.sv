@@ -98,6 +98,7 @@ module xcheck_tb;
   int   core_checked = 0;
   int   apb_checked = 0;
   int   unknowns = 0;
+  int   unknown_at_start = 0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
@@ -148,7 +149,8 @@ module xcheck_tb;
   int   invalidations = 0;
   int   apb_transfers = 0;
 
-  // Lookup requests of one sequential stream with random pages between
+  // Lookup requests of one sequential stream, half of them to random regions
+  // so that all 32 stream entries fill and the least recently used is replaced
   logic [44:0] stream_page = 45'h1000;
 
   always @(posedge clk) begin
@@ -163,7 +165,7 @@ module xcheck_tb;
       lookup_req_data[LREQ_TAG_LSB +: 8] <= lookups[7:0];
       lookup_req_data[LREQ_PASID_LSB +: 20] <= 20'h00042;
       lookup_req_data[LREQ_PASID_VALID] <= 1'b1;
-      if ($urandom_range(3) == 0) begin
+      if ($urandom_range(1) == 0) begin
         lookup_req_data[LREQ_PAGE_LSB +: 45] <= {13'h0, $urandom()};
       end else begin
         lookup_req_data[LREQ_PAGE_LSB +: 45] <= stream_page;
@@ -291,8 +293,17 @@ module xcheck_tb;
     $display("xcheck: start, both resets released and state unknown");
     core_cycles(4);
 
-    // Assert both resets, the core first
+    // Count the control outputs that start unknown
     @(negedge clk);
+    for (int i = 0; i < 6; i++) begin
+      unknown_at_start += $isunknown(core_controls[i]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      unknown_at_start += $isunknown(apb_controls[i]);
+    end
+    $display("xcheck: %0d of 8 control outputs unknown before reset", unknown_at_start);
+
+    // Assert both resets, the core first
     rst_n = 1'b0;
     $display("xcheck: rst_n asserted at %t", $realtime);
     core_cycles(10);
@@ -344,7 +355,10 @@ module xcheck_tb;
     $display("xcheck: %0d core cycles and %0d APB cycles checked", core_checked, apb_checked);
     $display("xcheck: %0d lookups, %0d responses, %0d prefetches, %0d completions, %0d invalidations, %0d APB transfers",
              lookups, responses, prefetches, completions, invalidations, apb_transfers);
-    if (unknowns > 0) begin
+    if (unknown_at_start == 0) begin
+      $display("xcheck: every control output was known before reset, so the run cannot show what reset clears");
+      $display("XCHECK FAIL");
+    end else if (unknowns > 0) begin
       $display("xcheck: %0d cycles with an unknown control output", unknowns);
       $display("XCHECK FAIL");
     end else if (lookups == 0 || responses == 0 || apb_transfers == 0 || invalidations == 0) begin

@@ -59,8 +59,8 @@ final database the full `signoff` run passes every check that applies: setup
 and hold in both modes at SS, TT and FF, electrical, routing, DRC on the
 sampled windows, LVS, IR drop, power, crossings, equivalence, gate-level
 simulation, bench, coverage and mutants. The record run wrote
-`runs/signoff.csv`. The scan shift simulation, the four-state simulation and
-the Vt count pass.
+`runs/signoff.csv`. The scan shift simulation, the four-state simulation of
+the RTL and of the final netlist, and the Vt count pass.
 
 Open, and listed in `signoff/pending` as the project's own rows:
 
@@ -104,8 +104,9 @@ These were found by reasoning, probes or tests, and are not fixed.
 - In the ECO stage, a second repair session on the repaired database made the
   detailed router start over (2.8 million markers in run 10). The stage now
   runs only the sessions whose mode still misses.
-- The own checks keep their scratch files under `/var/cache/tpe-work/checks`
-  unless `WORK` is set, so two checkouts on one machine share that folder.
+- The four-state simulation uses the behavioural macro models, in which an
+  unknown chip or write enable skips the access instead of making the read
+  data or the memory unknown.
 - The global placer pads every cell by one site, since it takes one padding for
   all cells. Detailed placement pads only the cells the rule names.
 - The Murphi models show that draining is possible from every state, not that
@@ -129,13 +130,14 @@ broken copies. Other targets:
 | `make global-route` | global routing alone, to judge congestion and timing |
 | `make views` | the hand-off views in `build/final/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDC files |
 | `make signoff` | the flow to GDS, the full `signoff` run and every own check (about 90 minutes on 8 threads) |
-| `make reports`, `xcheck`, `scan-sim`, `faults` | own checks: rules conformance, Vt mix, clock report, four-state simulation, scan shift, and their fault scripts |
+| `make reports`, `xcheck`, `scan-sim`, `faults` | own checks: rules conformance, Vt mix, clock report, four-state simulation of the RTL and the final netlist, scan shift, and their fault scripts |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make early` | early sign-off on the placed database |
 | `make model` | Murphi models of the invalidation protocol (outside CI) |
 
 Set `THREADS` to pin the thread count (default 8); runs repeat exactly at a
-fixed count. `build/` holds every result and can be a link to a cache folder.
+fixed count. `build/` holds every result, the own checks' scratch files in
+`build/checks` included, and can be a link to a cache folder.
 
 ## Tools
 
