@@ -96,9 +96,12 @@ its ``+test=`` argument.
        inputs is 37 - 55 - 8 - 18 = -44 ps on about 1,200 pins (estimate from
        the typical-only macro views)
      - medium
-     - Macro clock pins get leaf buffers of their own, 30 to 60 ps ahead of
-       their flops. Remaining hold padding is budgeted in the channels
-     - planned: clock report after the tree
+     - Macro clock pins get leaf buffers of their own, ahead of their flops.
+       Each macro is held to its own window of offsets, derived from the
+       routed slacks of run 11 (plan, Clock structure)
+     - clock report (``make reports``) on the final database of run 11 with
+       sign-off's SS and FF parasitics: every pin inside its window, worst
+       hold into a macro input +9.5 ps at FF
    * - R10
      - A stream or tracker entry of 80 to 87 flops is about 40 fF of clock
        pins. An ICGx1 into it gives 215 ps delay and 463 ps slew at SS, over

@@ -508,16 +508,110 @@ Clock structure
 
 ``clk`` enters at the middle of the south edge, and its trunk climbs to M6 and
 M7. The macros do not stay on a separate macro tree. Their clock pins get leaf
-buffers of their own on the register tree, balanced 30 to 60 ps ahead of the
-flops around them (estimate). The macros' inputs need 50 ps of hold in their
-typical-only views, 55 ps with the 10% derate (estimate). With a launch of about
-37 ps at FF and 8 ps of hold uncertainty, the early clock turns
-37 - 55 - 8 = -26 ps into +4 to +34 ps (estimate), without a hold buffer on each
-of about 1,200 macro inputs. Setup into the macros pays for it. Their setup of
-55 ps plus up to 60 ps of early clock leaves 1,100 ps of the 1,215 ps cycle
-(estimate). The read paths gain it, and the 218 ps clock-to-output delay of the
-typical view (240 ps derated, estimate) covers hold into the flops behind. Any
-hold padding that remains is budgeted in the channels.
+buffers of their own on the register tree, which the tree stage places 30 to
+60 ps ahead of the flops around them at FF on estimated wires. The early clock
+was first sized from hold at the macro inputs. Their typical-only views need
+50 ps of hold, 55 ps with the 10% derate, against a launch of about 37 ps at FF
+and 8 ps of hold uncertainty (estimate). Routing moves every offset, so the
+clock report holds each macro to a window taken from the routed figures.
+
+The offset of a macro clock pin is the mean late arrival of the flops that
+launch into the macro or capture from it, minus the pin's own arrival, both
+without derates. A larger offset (an earlier macro clock) adds hold into the
+macro's inputs and setup out of its outputs, and it takes setup from the inputs
+and hold from the flops behind the outputs. The low edge of a window is
+therefore offset - (slack - 5) / 1.05 for the smaller of the first two slacks,
+and the high edge is offset + (slack - 5) / 1.05 for the smaller of the other
+two, at each corner. The factor 1.05 is the late derate, which a shift of the
+pin carries into the slacks. The 5 ps margin covers what a plain shift leaves
+out when a leaf buffer moves: the reconvergence credit and the clock slew at the
+macro pin change, and the flops on the worst path need not follow the mean.
+
+The figures below come from the final database of run 11. They were read with
+OpenSTA, one corner in each session, with sign-off's SS and FF parasitics and
+the functional constraints and their derates (5% on cells and nets, 10% on the
+macros). They rest on the typical-only macro views and are estimates. Each row
+gives the range over the macros of one kind, in ps. The clock report holds each
+macro to its own window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 11 11 11 11 11 11 11
+
+   * - Macros
+     - Corner
+     - Offset
+     - Hold into inputs
+     - Setup into inputs
+     - Hold out of outputs
+     - Setup out of outputs
+     - Low edge
+     - High edge
+   * - Data ways 0 to 7
+     - FF
+     - 34.5 to 52.3
+     - 9.5 to 40.5
+     - 841 to 898
+     - 160.3 to 175.7
+     - 848 to 861
+     - 19 to 35
+     - 192 to 202
+   * - Data ways 0 to 7
+     - SS
+     - 56.3 to 77.5
+     - 73.6 to 114.1
+     - 533 to 646
+     - 160.2 to 174.1
+     - 690 to 748
+     - -26 to 3
+     - 209 to 229
+   * - Tag ways 0 to 7
+     - FF
+     - 37.2 to 60.7
+     - 18.4 to 39.1
+     - 460 to 492
+     - 166.1 to 202.2
+     - 660 to 710
+     - 10 to 36
+     - 203 to 239
+   * - Tag ways 0 to 7
+     - SS
+     - 59.6 to 94.1
+     - 76.8 to 122.4
+     - 33.9 to 65.4
+     - 143.2 to 231.8
+     - 345 to 475
+     - -38 to 6
+     - 95 to 126
+   * - Completion buffers 0 and 1
+     - FF
+     - 36.9 to 56.1
+     - 13.0 to 30.6
+     - 762 to 783
+     - 127.2 to 127.3
+     - 495 to 893
+     - 30 to 32
+     - 153 to 171
+   * - Completion buffers 0 and 1
+     - SS
+     - 63.9 to 91.6
+     - 77.3 to 93.0
+     - 431 to 458
+     - 78.8 to 86.9
+     - 125 to 812
+     - -4 to 8
+     - 134 to 169
+
+Hold into the inputs sets every low edge, and the FF edges are the higher. The
+worst case is +9.5 ps into ``addr_in`` of data way 5, which is 34.5 ps ahead
+against its low edge of 31 ps. Hold at FF therefore needs no earlier macro clock than run 11
+has. At SS, setup into the tag ways sets their high edges, of which tag way 4
+has the lowest (95 ps, with the pin at 59.6 ps). Setup out of the outputs sets
+no edge. The windows hold only while the paths around the macros stay as they
+were in run 11. The report also prints the four slacks of each macro, and it
+fails as not judged when a pin is inside its window while one of them is under
+5 ps. After a change to the logic around the macros, you must derive the
+windows again.
 
 Stream-table entries, tracker entries and wide pipeline registers are clock
 gated. Each gate is an ICGx2 cell that drives at most 32 flops directly on one

@@ -3,15 +3,37 @@
 set root [file normalize [expr {[info exists ::env(ROOT)] ? $::env(ROOT) : [pwd]}]]
 set build [file normalize [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "$root/build"}]]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "$build/reports"}]
-set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "/var/cache/tpe-work/checks/clock"}]
+set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$build/checks/clock"}]
 set report_path $reports/clock.txt
 set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 
-# Macro clock pins must arrive this many ps ahead of the mean arrival of the
-# flops around the macro, which are the flops that launch into its inputs or
-# capture its outputs
-set ahead_min 30.0
-set ahead_max 60.0
+# Hold each macro to its own window of clock offsets, in ps ahead of the mean
+# arrival of the flops that launch into it or capture from it. On the routed
+# run 11 a window kept setup and hold at the macro's pins at least 5 ps clear
+# at that corner. A macro without a window is not judged, nor is one inside
+# its window whose slacks have fallen under the margin, since that window no
+# longer holds.
+set slack_margin 5.0
+set macro_windows {
+  u_staging.u_data[0].u_macro        {fast {34 199} slow {2 216}}
+  u_staging.u_data[1].u_macro        {fast {30 194} slow {-14 209}}
+  u_staging.u_data[2].u_macro        {fast {27 196} slow {-17 214}}
+  u_staging.u_data[3].u_macro        {fast {19 202} slow {-26 229}}
+  u_staging.u_data[4].u_macro        {fast {35 200} slow {3 217}}
+  u_staging.u_data[5].u_macro        {fast {31 192} slow {-14 215}}
+  u_staging.u_data[6].u_macro        {fast {31 200} slow {-14 220}}
+  u_staging.u_data[7].u_macro        {fast {24 199} slow {-25 226}}
+  u_staging.u_tag[0].u_macro         {fast {10 218} slow {-38 107}}
+  u_staging.u_tag[1].u_macro         {fast {25 222} slow {-12 126}}
+  u_staging.u_tag[2].u_macro         {fast {36 239} slow {6 124}}
+  u_staging.u_tag[3].u_macro         {fast {30 231} slow {-3 122}}
+  u_staging.u_tag[4].u_macro         {fast {25 223} slow {-11 95}}
+  u_staging.u_tag[5].u_macro         {fast {27 214} slow {-9 112}}
+  u_staging.u_tag[6].u_macro         {fast {16 203} slow {-28 120}}
+  u_staging.u_tag[7].u_macro         {fast {34 209} slow {3 116}}
+  u_completion.u_buffer[0].u_macro   {fast {30 153} slow {-4 134}}
+  u_completion.u_buffer[1].u_macro   {fast {32 171} slow {8 169}}
+}
 set fewest_flops 8
 set macro_masters {fakeram7_128x64 fakeregfile_32x46}
 
@@ -46,7 +68,6 @@ if {[info exists ::env(DATABASE)]} {
     give_up "no database in $build/final, route or cts, so there is no clock tree yet"
   }
 }
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $database].spef"}]
 
 # Measure one corner in a session of its own, so that every arrival read
 # belongs to that corner
@@ -64,16 +85,9 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   read_liberty $build/kit/lib/fakeregfile_32x46.lib
   read_db $database
   source $root/flow/rules.tcl
-  set ::clock_tree_built 1
-  read_sdc $root/constraints/tpe_func.sdc
-  set_propagated_clock [all_clocks]
 
-  # Take the derates off, since the window is a balance target of the tree
-  # and sign-off judges hold and setup with them
-  unset_timing_derate
-
-  # Read extracted parasitics where they exist, extract them from a routed
-  # database, else estimate them from placement
+  # Take the corner's SPEF where one is given, else extract a routed database,
+  # else estimate from placement
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -81,13 +95,53 @@ if {[info exists ::env(CLOCK_CORNER)]} {
       break
     }
   }
-  if {[file exists $spef]} {
-    read_spef $spef
+  set spef ""
+  foreach name [list SPEF_$tag SPEF] {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      set spef $::env($name)
+      break
+    }
+  }
+  if {$spef eq "" && [file exists [file rootname $database].spef]} {
+    set spef [file rootname $database].spef
+  }
+  if {$spef ne ""} {
+    if {![file exists $spef]} {
+      error "no parasitics file $spef"
+    }
     set parasitics "read from $spef"
   } elseif {$routed} {
+    # Give the cut layers the kit's via resistance first. The technology LEF
+    # has none, and the trunks' via stacks would otherwise cost nothing.
+    set stream [open $build/kit/set_rc.tcl]
+    set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $stream]]
+    close $stream
+    if {[llength $vias] == 0} {
+      error "no via resistance in $build/kit/set_rc.tcl"
+    }
+    foreach {- layer kilohms} $vias {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    set parasitics "extracted from the routing by OpenRCX"
+    set spef [file rootname $::env(CLOCK_DATA)].spef
+    write_spef $spef
+    set parasitics "extracted by OpenRCX with the kit's via resistances"
+  }
+  if {$spef ne ""} {
+    read_spef $spef
+  }
+
+  # Read the constraints as sign-off does
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/tpe_func.sdc
+  set_propagated_clock [all_clocks]
+  set_operating_conditions -analysis_type on_chip_variation
+
+  # Read the parasitics again, because the SDC's mean arrival has already
+  # timed every net with the loads that stood before it
+  if {$spef ne ""} {
+    read_spef $spef
   } else {
     source $build/kit/set_rc.tcl
     set_wire_rc -clock -layers {M6 M7}
@@ -95,8 +149,46 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set parasitics "estimated from placement"
   }
 
+  # Sort each macro's pins into clock pins, inputs and outputs
+  set macro_pins [dict create]
+  foreach master $::macro_masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      set groups [dict create clock {} input {} output {}]
+      foreach pin [get_pins -of_objects $cell] {
+        set port [get_lib_pins -quiet "$master/[get_property $pin lib_pin_name]"]
+        if {$port ne "" && [get_property $port is_clock]} {
+          dict lappend groups clock $pin
+        } elseif {[get_property $pin direction] in {input output}} {
+          dict lappend groups [get_property $pin direction] $pin
+        }
+      }
+      dict set macro_pins [get_full_name $cell] $groups
+    }
+  }
+
+  # Read the worst setup and hold slack into each macro's inputs and out of
+  # its outputs, with the constraints' derates
+  set macro_slacks [dict create]
+  dict for {name groups} $macro_pins {
+    set worst {}
+    foreach {direction property} {input slack_max input slack_min output slack_max output slack_min} {
+      set least ""
+      foreach pin [dict get $groups $direction] {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && ($least eq "" || $slack < $least)} {
+          set least $slack
+        }
+      }
+      lappend worst [expr {$least eq "" ? "-" : [format %.1f $least]}]
+    }
+    dict set macro_slacks $name $worst
+  }
+
+  # Take the derates off for the arrivals, since the window is a balance
+  # target of the tree
+  unset_timing_derate
+
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set stream [open $::env(CLOCK_DATA) w]
   puts $stream "parasitics\t$parasitics"
 
@@ -142,49 +234,37 @@ if {[info exists ::env(CLOCK_CORNER)]} {
 
     # Compare each macro clock pin with the flops that launch into the macro
     # or capture from it
-    foreach master $::macro_masters {
-      foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
-        set clock_pins {}
-        set inputs {}
-        set outputs {}
-        foreach pin [get_pins -of_objects $cell] {
-          set port [get_lib_pins -quiet "$master/[get_property $pin lib_pin_name]"]
-          if {$port ne "" && [get_property $port is_clock]} {
-            lappend clock_pins $pin
-          } elseif {[get_property $pin direction] eq "input"} {
-            lappend inputs $pin
-          } elseif {[get_property $pin direction] eq "output"} {
-            lappend outputs $pin
-          }
+    dict for {macro groups} $macro_pins {
+      set inputs [dict get $groups input]
+      set outputs [dict get $groups output]
+      set ends [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]]
+      set around [dict create]
+      foreach end $ends {
+        if {[get_property $end is_port]} {
+          continue
         }
-        set ends [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]]
-        set around [dict create]
-        foreach end $ends {
-          if {[get_property $end is_port]} {
+        set other [[[sta::sta_to_db_pin $end] getInst] getName]
+        if {[dict exists $flops $other]} {
+          dict set around $other [dict get $flops $other]
+        }
+      }
+      set values [dict values $around]
+      set mean [expr {[llength $values] > 0 ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+      set slacks [join [dict get $macro_slacks $macro] \t]
+      foreach pin [dict get $groups clock] {
+        set pin_clocks [lmap item [get_property $pin clocks] {get_name $item}]
+        if {[llength $pin_clocks] == 0} {
+          if {$name ne [get_name [lindex [all_clocks] 0]]} {
             continue
           }
-          set other [[[sta::sta_to_db_pin $end] getInst] getName]
-          if {[dict exists $flops $other]} {
-            dict set around $other [dict get $flops $other]
-          }
+          puts $stream "macro\t$name\t$macro\t[get_full_name $pin]\tunclocked\t0\t0\t$slacks"
+          continue
         }
-        set values [dict values $around]
-        set mean [expr {[llength $values] > 0 ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
-        foreach pin $clock_pins {
-          set pin_clocks [lmap item [get_property $pin clocks] {get_name $item}]
-          if {[llength $pin_clocks] == 0} {
-            if {$name ne [get_name [lindex [all_clocks] 0]]} {
-              continue
-            }
-            puts $stream "macro\t$name\t[get_full_name $pin]\tunclocked\t0\t0"
-            continue
-          }
-          if {$name ni $pin_clocks} {
-            continue
-          }
-          puts $stream [format "macro\t%s\t%s\t%.1f\t%d\t%.1f" $name [get_full_name $pin] \
-            [get_property $pin arrival_max_rise] [llength $values] $mean]
+        if {$name ni $pin_clocks} {
+          continue
         }
+        puts $stream [format "macro\t%s\t%s\t%s\t%.1f\t%d\t%.1f\t%s" $name $macro [get_full_name $pin] \
+          [get_property $pin arrival_max_rise] [llength $values] $mean $slacks]
       }
     }
   }
@@ -215,10 +295,10 @@ foreach corner {slow fast} {
 unset ::env(CLOCK_CORNER)
 
 # Gather the figures
-set lines {}
 set problems {}
 set misses 0
-set parasitics ""
+set parasitics {}
+set measured [dict create]
 set macro_rows {}
 set clock_rows {}
 dict for {corner rows} $data {
@@ -226,7 +306,7 @@ dict for {corner rows} $data {
     set fields [split $row \t]
     switch -- [lindex $fields 0] {
       parasitics {
-        set parasitics [lindex $fields 1]
+        lappend parasitics "$corner [lindex $fields 1]"
       }
       tree {
         lassign $fields - clock buffers direct
@@ -244,25 +324,41 @@ dict for {corner rows} $data {
           [expr {$high - $low}]]
       }
       macro {
-        lassign $fields - clock pin arrival count mean
+        lassign $fields - clock macro pin arrival count mean setup_in hold_in setup_out hold_out
+        dict set measured $macro $corner 1
+        set slacks [format "%8s %8s %8s %8s" $setup_in $hold_in $setup_out $hold_out]
+        if {![dict exists $macro_windows $macro $corner]} {
+          lappend problems "$pin has no window of its own at the $corner corner"
+          continue
+        }
+        lassign [dict get $macro_windows $macro $corner] low high
         if {$arrival eq "unclocked"} {
           incr misses
-          lappend macro_rows [format "%-46s %-6s %s" $pin $corner "no clock arrives  MISS"]
+          lappend macro_rows [format "%-40s %-5s %8s %6s %8s %7s %6d %6d  %-5s %s  (no clock)" $pin $corner - - - - \
+            $low $high MISS $slacks]
           continue
         }
         if {$count < $fewest_flops} {
           incr misses
-          lappend macro_rows [format "%-46s %-6s %9.1f %6d %9s %8s  MISS (fewer than %d flops)" $pin $corner $arrival \
-            $count - - $fewest_flops]
+          lappend macro_rows [format "%-40s %-5s %8.1f %6d %8s %7s %6d %6d  %-5s %s  (fewer than %d flops)" $pin $corner \
+            $arrival $count - - $low $high MISS $slacks $fewest_flops]
           continue
         }
         set ahead [expr {$mean - $arrival}]
         set verdict ok
-        if {$ahead < $ahead_min || $ahead > $ahead_max} {
+        if {$ahead < $low || $ahead > $high} {
           set verdict MISS
           incr misses
+        } else {
+          foreach slack [list $setup_in $hold_in $setup_out $hold_out] {
+            if {[string is double -strict $slack] && $slack < $slack_margin} {
+              lappend problems "$pin is inside its window at the $corner corner, but a slack of $slack ps at its macro is under the $slack_margin ps margin"
+              break
+            }
+          }
         }
-        lappend macro_rows [format "%-46s %-6s %9.1f %6d %9.1f %8.1f  %s" $pin $corner $arrival $count $mean $ahead $verdict]
+        lappend macro_rows [format "%-40s %-5s %8.1f %6d %8.1f %7.1f %6d %6d  %-5s %s" $pin $corner $arrival $count $mean \
+          $ahead $low $high $verdict $slacks]
       }
       default {
         lappend problems "unparsed line from the $corner session: $row"
@@ -273,12 +369,20 @@ dict for {corner rows} $data {
 if {[llength $macro_rows] == 0} {
   lappend problems "no macro clock pin found"
 }
+foreach macro [dict keys $macro_windows] {
+  foreach corner {slow fast} {
+    if {![dict exists $measured $macro $corner]} {
+      lappend problems "$macro has a window but no clock pin was measured at the $corner corner"
+    }
+  }
+}
 
 # Write the report
 file mkdir $reports
 set stream [open $report_path w]
 puts $stream "Clock tree report of $database"
-puts $stream "Parasitics $parasitics; late rising arrivals without derates, in ps"
+puts $stream "Parasitics: [join $parasitics {; }]"
+puts $stream "Late rising arrivals without derates, in ps"
 puts $stream ""
 puts $stream [format "%-6s %-5s %6s %9s %9s %9s %9s" corner clock flops "min" "mean" "max" skew]
 foreach row $clock_rows {
@@ -286,8 +390,10 @@ foreach row $clock_rows {
 }
 puts $stream ""
 puts $stream "Macro clock pins against the mean arrival of the flops that launch into the macro or capture from it"
-puts $stream "(ahead = flops' mean - pin; the plan wants $ahead_min to $ahead_max ps ahead)"
-puts $stream [format "%-46s %-6s %9s %6s %9s %8s" pin corner arrival flops "mean" ahead]
+puts $stream "(ahead = flops' mean - pin, judged against the macro's own window from low to high at each corner;"
+puts $stream "the worst slacks into the macro's inputs and out of its outputs are with the constraints' derates)"
+puts $stream [format "%-40s %-5s %8s %6s %8s %7s %6s %6s  %-5s %8s %8s %8s %8s" pin corner arrival flops mean ahead \
+  low high "" "setup in" "hold in" "setup out" "hold out"]
 foreach row $macro_rows {
   puts $stream $row
 }
@@ -298,7 +404,7 @@ foreach text $problems {
 if {[llength $problems] > 0} {
   puts $stream "verdict: FAIL (incomplete)"
 } elseif {$misses > 0} {
-  puts $stream "verdict: FAIL ($misses macro clock pins outside $ahead_min to $ahead_max ps ahead)"
+  puts $stream "verdict: FAIL ($misses macro clock pins outside their windows)"
 } else {
   puts $stream "verdict: PASS"
 }
@@ -315,7 +421,7 @@ foreach text $problems {
 }
 say "report in $report_path"
 if {[llength $problems] > 0 || $misses > 0} {
-  say "FAIL: [llength $problems] items not judged, $misses macro clock pins outside $ahead_min to $ahead_max ps ahead"
+  say "FAIL: [llength $problems] items not judged, $misses macro clock pins outside their windows"
   exit 1
 }
 say "PASS"

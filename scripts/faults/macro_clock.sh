@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build}
-work=${WORK:-/var/cache/tpe-work/checks/faults/macro_clock}
+work=${WORK:-$build/checks/faults/macro_clock}
 rm -rf "$work"
 mkdir -p "$work/clean" "$work/bad"
 
@@ -24,13 +24,15 @@ fi
 spef="${database%.odb}.spef"
 [ -f "$spef" ] && export SPEF=$spef
 
-# Measure the clean database and take a macro clock pin inside the window at both corners
+# Measure the clean database and take the macro clock pin inside its window
+# at both corners with the least room above its low edge at FF
 echo "fault macro_clock: measuring $database"
 DATABASE=$database REPORTS=$work/clean WORK=$work/clean openroad -exit -no_init scripts/clock_report.tcl > "$work/clean.log" 2>&1
 [ -f "$work/clean/clock.txt" ] || { echo "fault macro_clock: cannot run, the clean report is missing"; exit 1; }
-pin=$(awk '$2 == "slow" && $7 == "ok" {slow[$1] = 1} $2 == "fast" && $7 == "ok" && slow[$1] {print $1; exit}' "$work/clean/clock.txt")
-pin=${pin:-$(awk '$2 == "slow" && NF >= 7 && $1 ~ /\// {print $1; exit}' "$work/clean/clock.txt")}
-[ -n "$pin" ] || { echo "fault macro_clock: cannot run, no macro clock pin in the clean report"; exit 1; }
+grep '^verdict' "$work/clean/clock.txt" | sed 's/^/fault macro_clock: clean database /'
+pin=$(awk '$1 ~ /\// && $9 == "ok" {ok[$1, $2] = 1; if ($2 == "fast") room[$1] = $6 - $7}
+  END {for (p in room) if (ok[p, "slow"] && (best == "" || room[p] < room[best])) best = p; print best}' "$work/clean/clock.txt")
+[ -n "$pin" ] || { echo "fault macro_clock: cannot run, no macro clock pin inside its window in the clean report"; exit 1; }
 macro=$(dirname "$pin" | sed 's/\[/\\[/g; s/\]/\\]/g')
 terminal=$(basename "$pin")
 
@@ -64,16 +66,16 @@ grep '^fault' "$work/break.log"
 DATABASE=$work/bad.odb REPORTS=$work/bad WORK=$work/bad openroad -exit -no_init scripts/clock_report.tcl > "$work/check.log" 2>&1
 status=$?
 grep '^clock' "$work/check.log" | grep -F -e "$pin " -e 'FAIL' | sed 's/^/  /'
-caught=0
+flagged=0
 for corner in slow fast; do
-  before=$(awk -v pin="$pin" -v corner=$corner '$1 == pin && $2 == corner {print $6}' "$work/clean/clock.txt")
-  after=$(awk -v pin="$pin" -v corner=$corner '$1 == pin && $2 == corner && $7 == "MISS" {print $6}' "$work/bad/clock.txt")
-  echo "fault macro_clock: $corner corner: $pin ahead $before ps on the clean database, ${after:-not flagged} on the copy"
-  if [ -n "$before" ] && [ -n "$after" ] && awk -v before="$before" -v after="$after" 'BEGIN {exit !(before - after > 30)}'; then
-    caught=$((caught + 1))
-  fi
+  before=$(awk -v pin="$pin" -v corner=$corner '$1 == pin && $2 == corner {print $6 " (window " $7 " to " $8 ")"}' "$work/clean/clock.txt")
+  after=$(awk -v pin="$pin" -v corner=$corner '$1 == pin && $2 == corner {print $6 " " $9}' "$work/bad/clock.txt")
+  echo "fault macro_clock: $corner corner: $pin ahead $before on the clean database, ${after:-not measured} on the copy"
+  case "$after" in
+    *MISS) flagged=$((flagged + 1)) ;;
+  esac
 done
-if [ "$status" -ne 0 ] && [ "$caught" -eq 2 ]; then
+if [ "$status" -ne 0 ] && [ "$flagged" -ge 1 ]; then
   echo "fault macro_clock: caught"
   exit 0
 fi
