@@ -660,7 +660,7 @@ to it by edge 4.
      - reset values until the first transfer after release
      - receives the reset value of CTRL after release
    * - APB registers
-     - keep CTRL and the snapshot. A snapshot request waits for the core
+     - keep CTRL and the snapshot. A snapshot request completes as usual
      - reset values. ``apb_pready`` is low, so an access waits
 
 ``rst_n`` also resets the translation cache and the ATS request engine, so no
@@ -803,6 +803,18 @@ the same handshake. The core copies all eight counters and the status in one
 cycle, and the APB side takes the copies when the acknowledge returns, which
 clears SNAPSHOT_BUSY. A snapshot request while SNAPSHOT_BUSY is 1 is ignored.
 The counter registers read 0 after a ``presetn`` reset until the first snapshot.
+
+The handshake and the core's copy of the counters are reset by ``presetn``
+through a synchronizer on ``clk``, so ``clk`` must also run while ``presetn``
+is asserted. ``rst_n`` clears the counters and the core copy of CTRL, but not
+the handshake, so a snapshot requested before or during a core reset completes
+in the usual time. The eight counter registers and STATUS[6:1] then read the
+values of exactly one ``clk`` edge, the one at which the core took the copy.
+A copy taken at one of the first two ``clk`` edges after ``rst_n`` is asserted
+holds the counts and status from before the reset. A copy taken later in the
+reset reads 0 in every counter and in STATUS[6:1], and a copy taken after
+release holds the counts since release. A core reset after the copy does not
+change what the APB side reads.
 
 What the block needs from its neighbours
 ========================================

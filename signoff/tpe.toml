@@ -127,18 +127,18 @@ reason = "core reset, asserted at once and released through its own two-stage sy
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-reason = "APB reset, asserted at once and released through its own two-stage synchronizer"
+reason = "APB reset, asserted at once and released through two-stage synchronizers, one on pclk for the APB side and one on clk (u_handshake_reset) for the core half of the transfer handshake and the snapshot"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.send_toggle_reg"]
-reason = "transfer request toggle from the APB side into the core"
+reason = "transfer request toggle from the APB side into the core, whose synchronizer the APB reset clears on clk and the core reset leaves alone"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.snapshot_parity_reg"]
 to = ["u_regs.u_ack_sync.stage1_reg"]
-reason = "transfer acknowledge toggle from the core back to the APB side"
+reason = "transfer acknowledge toggle from the core back to the APB side, reset by the APB reset on clk, so that a core reset neither returns nor repeats an acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -148,4 +148,4 @@ reason = "control copy and snapshot request, held by the APB side from the reque
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.g_snapshot[*].value[*]_reg", "u_regs.snapshot_status[*]_reg", "u_regs.snapshot_taken_reg", "u_regs.snapshot_parity_reg"]
-reason = "snapshot words and their flags, written by the core before it returns the acknowledge and held until the next request, and loaded on the APB side only when the synchronized acknowledge completes the transfer"
+reason = "snapshot words and their flags, written by the core before it returns the acknowledge and held until the next request, and loaded on the APB side only when the synchronized acknowledge completes the transfer. They are reset by the APB reset on clk and not by the core reset, so that a core reset cannot change them during the copy"
