@@ -8,7 +8,7 @@ export ROOT BUILD THREADS
 
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all test model synth kit floorplan pdn place check-floorplan early reports xcheck scan-sim faults signoff clean FORCE
+.PHONY: all test model synth kit floorplan pdn place views check-views check-floorplan early reports xcheck scan-sim faults signoff clean FORCE
 
 all: place
 
@@ -65,9 +65,19 @@ global-route: cts
 	  { tail -40 $(BUILD)/route/global_route.log; exit 1; }
 	@echo "global-route: done"
 
-# Hand-off views: GDS, netlist, DEF, LEF abstract, Liberty per corner, SPEF and constraints
+# Hand-off views in one folder with the rules script and the integration notes, listed
+# with their sizes, checksums and commit in $(BUILD)/views/MANIFEST
 views: final
-	@ls -1 $(BUILD)/final/tpe.gds $(BUILD)/final/tpe.v $(BUILD)/final/tpe.def $(BUILD)/final/views/*
+	@bash scripts/collect_views.sh
+
+# Read the views back as their users do. The model and SDC checks need the SPEF of a
+# sign-off run in $(BUILD)/signoff/tpe.
+check-views: views
+	@status=0; \
+	bash scripts/check_views.sh || status=1; \
+	ABSTRACT=$(BUILD)/views/tpe.lef $(CHECK) scripts/check_abstract.tcl || status=1; \
+	VIEWS=$(BUILD)/views $(CHECK) scripts/check_model.tcl || status=1; \
+	exit $$status
 
 check-floorplan: place
 	openroad -exit -no_init scripts/check_floorplan.tcl

@@ -9,6 +9,11 @@ engine. Port behaviour, payloads and registers are in the Interface
 specification, and the block's own floorplan and clocking are in the
 specification and plan.
 
+The block is 193.968 x 131.760 um. Figures below come from run 11 (flow of
+commit a6b18a3, RTL 4efb5dc) and its sign-off run unless a row says otherwise.
+Timing and IR drop rest on the macros' typical-only views, so they are
+estimates.
+
 Reset and the invalidation order
 ================================
 
@@ -42,138 +47,504 @@ states in full:
 * Every requester drives pasid to zero when pasid_valid is 0.
 * The translation cache takes a response with looked_up = 0 as a plain miss.
 
-Clocks and resets
-=================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 46
+   :widths: 10 22 14 34
+
+   * - Port
+     - Frequency
+     - Pin (south, M5)
+     - Notes
+   * - ``clk``
+     - 800 MHz, 200 MHz in shift
+     - x = 96.97 um
+     - controller clock, the middle of the south edge
+   * - ``pclk``
+     - 100 MHz, 200 MHz in shift
+     - x = 92.99 um
+     - APB clock, asynchronous to ``clk``. No phase relation is needed
+
+Each clock drives its own tree from its pin. The insertion delay below is the
+mean arrival at the registers, the point from which the port budgets count. It
+is measured by sign-off with the block's own SDC, which drives each clock pin
+from a BUFx2_ASAP7_75t_R, so the driver's delay is included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 16 22 20
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Flop arrivals, late, no derate (ps)
+     - Liberty clock tree path, min to max (ps)
+   * - ``clk``
+     - SS
+     - 272.9
+     - 240.1 to 322.7
+     - 130.9 to 273.8
+   * - ``clk``
+     - TT
+     - 198.3
+     -
+     - 98.8 to 213.6
+   * - ``clk``
+     - FF
+     - 156.9
+     - 136.2 to 192.8
+     - 80.2 to 179.1
+   * - ``pclk``
+     - SS
+     - 186.7
+     - 156.7 to 198.8
+     - 81.1 to 134.0
+   * - ``pclk``
+     - TT
+     - 131.0
+     -
+     - 62.2 to 99.5
+   * - ``pclk``
+     - FF
+     - 100.2
+     - 81.3 to 107.4
+     - 51.3 to 81.1
+
+The flop arrivals come from the project's clock report, run on sign-off's SPEF.
+The last column is the insertion delay that the Liberty models carry for the
+clock pin, from an ideal edge at the pin and with the 5% derates. Balance the chip's tree so that the block's
+clock pin is reached earlier than the neighbours' registers by the mean arrival
+of its corner, and the budgets below hold as written. Of the mean arrival, the
+BUFx2 driver accounts for about 45 ps at SS, which your own driver replaces.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 46
 
    * - Port
      - Kind
      - Notes
-   * - ``clk``
-     - 800 MHz, 200 MHz in shift
-     - controller clock. Enters at the middle of the south edge
-   * - ``pclk``
-     - 100 MHz, 200 MHz in shift
-     - APB clock, asynchronous to ``clk``. No phase relation is needed
    * - ``rst_n``
      - asynchronous, active low
-     - synchronized inside on ``clk``
+     - synchronized inside on ``clk``. Pin at x = 101.00 um, south edge
    * - ``presetn``
      - asynchronous, active low
-     - synchronized inside on ``pclk``
+     - synchronized inside on ``pclk``. Pin at x = 92.03 um, south edge
 
-Either reset may assert at any time and in any order. The logic behind each
-reset clears synchronously, so keep its clock running while the reset is low and
-for two edges after it rises. In shift mode both resets follow their ports
-directly.
+Either reset may assert at any time and in any order. While a reset is low every
+valid and ready output of its domain is low. The logic behind each reset clears
+synchronously, so keep its clock running while the reset is low. Counting the
+first edge that samples the port high as edge 1, the reset is released at edge
+2, and every port of the domain takes a transfer offered to it by edge 4. Both
+reset inputs are timed only up to their synchronizers, with a 1.25 ns
+``set_max_delay``, and carry no input delay.
+
+A reset of one domain alone leaves the other running. A ``rst_n`` reset loses
+every lookup, range and invalidation in flight, clears the streams, the staged
+translations and the core counters, and keeps the APB registers. A ``presetn``
+reset returns the APB registers to their reset values, holds ``apb_pready`` low
+so that an access waits, and leaves the core running with the control values it
+last received. The core takes the reset value of CTRL after ``presetn`` is
+released. The Interface specification lists what each unit keeps.
+
+A counter snapshot holds the counts of the ``clk`` edge at which the core
+captured them, and a ``rst_n`` reset never changes what the APB side copies.
 
 Port timing
 ===========
 
-The budgets of the Interface specification are delays outside the block. The
-block's timing model assumes a BUFx2_ASAP7_75t_R driver and a 5 fF load on every
-signal port, and 0 as the minimum delay for hold. Paths through the SRAM macros
-rest on typical-only timing views derated by 10%, so their figures in the
-Liberty model are estimates.
-
-Pins
-====
+The budgets are delays outside the block, counted from the mean clock arrival
+at the block's registers. Every minimum delay is 0. Each signal input is driven
+by a BUFx2_ASAP7_75t_R and each output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 58
+   :widths: 18 36 7 8 8 8
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - lookup request
+     - ``lookup_req_valid``, ``lookup_req_data[95:0]`` in, ``lookup_req_ready``
+       out
+     - west
+     - ``clk``
+     - 500
+     - 560
+   * - lookup response
+     - ``lookup_rsp_valid``, ``lookup_rsp_data[71:0]`` out,
+       ``lookup_rsp_ready`` in
+     - west
+     - ``clk``
+     - 500
+     - 560
+   * - prefetch request
+     - ``prefetch_req_valid``, ``prefetch_req_data[95:0]`` out,
+       ``prefetch_req_ready`` in
+     - east
+     - ``clk``
+     - 625
+     - 680
+   * - completion
+     - ``completion_valid``, ``completion_data[127:0]`` in,
+       ``completion_ready`` out
+     - east
+     - ``clk``
+     - 625
+     - 680
+   * - invalidation
+     - ``inval_req_valid``, ``inval_req_data[95:0]``, ``inval_cpl_ready`` in,
+       ``inval_req_ready``, ``inval_cpl_valid``, ``inval_cpl_data[15:0]`` out
+     - east
+     - ``clk``
+     - 625
+     - 560
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``,
+       ``apb_pslverr`` out
+     - south
+     - ``pclk``
+     - 5000
+     - 5000
+   * - scan
+     - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``,
+       ``scan_out[7]`` on ``pclk``
+     - south
+     - both
+     - 500 (4000 on ``pclk``), 2000 in shift
+     - 500 (4000 on ``pclk``), 2000 in shift
+
+In the hand-off SDC every budget is a ``set_input_delay`` or
+``set_output_delay`` with a ``-reference_pin``, the clock pin of one register
+whose arrival is nearest the mean at every corner. That pin is inside the block,
+so the SDC serves only when you time the block flat from its netlist and SPEF.
+At chip level, time the block as a cell through its Liberty model, whose arcs
+count from the block's clock pin and include the insertion delay. The
+neighbour's register and the chip wiring must fit in the budget, counted from a
+clock edge that reaches the neighbour when it reaches the block's registers.
+
+Pins and reserved tracks
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 54 10
 
    * - Edge
      - Layer
      - Ports
+     - Pins
    * - west
      - M4
-     - ``lookup_req_*``, ``lookup_rsp_*`` (172 pins)
+     - ``lookup_req_*`` (y = 5.2 to 74.6 um), ``lookup_rsp_*`` (y = 75.4 to
+       127.6 um)
+     - 172
    * - east
      - M4
-     - ``prefetch_req_*``, ``completion_*``, ``inval_req_*``, ``inval_cpl_*``
-       (344 pins)
+     - ``inval_cpl_*`` (y = 5.2 to 11.3 um), ``inval_req_*`` (11.7 to
+       46.3 um), ``prefetch_req_*`` (46.6 to 81.2 um), ``completion_*`` (81.6
+       to 127.6 um)
+     - 344
    * - south
      - M5
-     - ``apb_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out`` (103 pins)
+     - ``scan_in`` (x = 6.1 to 12.8 um), ``scan_en``, ``test_mode``,
+       ``apb_*`` (15.6 to 91.1 um), ``presetn``, ``pclk``, ``clk``, ``rst_n``
+       (92.0 to 101.0 um), ``scan_out`` (105.5 to 137.0 um)
+     - 103
 
 Signal routing inside the block uses M1 to M7. M8 and M9 carry power.
+
+One track in four on M6 and M7 is left empty across the whole block for chip
+routes that cross it. The reserved tracks are the first of every four on the
+kit's track grid, counted from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 22 12 12
+
+   * - Layer
+     - Direction
+     - First reserved track
+     - Pitch (um)
+     - Tracks
+   * - M6
+     - horizontal
+     - y = 0.016 um
+     - 0.256
+     - 515
+   * - M7
+     - vertical
+     - x = 0.016 um
+     - 0.256
+     - 758
+
+The LEF abstract keeps every one of these tracks open, with the block's own M6
+and M7 wires as exact obstructions. Place the block in R0 with x and y on a
+multiple of 0.064 um, so that its reserved tracks fall on the kit's M6 and M7
+grid (offset 0.016 um, pitch 0.064 um). The block is 3030.75 pitches wide and
+2058.75 tall, so a mirrored placement keeps the tracks on the grid only with its
+origin 0.016 um short of such a multiple in the mirrored direction. Route across
+the block on the reserved tracks only.
 
 Supply and IR drop
 ==================
 
-The supply pins are the block's VDD and VSS straps on M9, where the chip grid
-lands. The block's static drop of at most 2.5% per rail is counted from those
-pins. The chip grid's own drop to them adds to it, so hold the chip grid to its
-share of the chip's budget.
+The supply pins are the block's M9 straps, where the chip grid lands: ten VDD
+and ten VSS straps, each 1.6 um wide, running from y = 3.23 to 129.6 um, one
+pair every 20.24 um from x = 3.16 um.
 
-Reserved tracks
-===============
-
-One track in four on M6 and M7 is left empty across the whole block for chip
-routes that cross it. The reserved track is the first of every four, counted on
-the kit's track grid from the block's origin. The LEF leaves these tracks out of
-its obstructions, and no power strap of the block runs on M6 or M7. Route across
-the block on the reserved tracks only.
+The block's own static drop, counted from those pins with ideal supplies, is
+7.97 mV on VDD (1.14%) and 8.48 mV on VSS (1.21%), at the TT supply of 0.7 V
+and with 1.2 mW for each 128x64 macro and 0.6 mW for each 32x46 macro
+(estimate). The worst point is the completion buffer macro
+``u_completion.u_buffer[0]``. The specification's limit is 2.5% per rail for
+the block and the chip grid together, because the drops add. This leaves 1.36%
+(9.5 mV) on VDD and 1.29% (9.0 mV) on VSS for the chip grid up to the M9 pins.
 
 Scan and modes
 ==============
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 12 44
+   :widths: 12 12 12 14 30
 
    * - Mode
      - ``scan_en``
      - ``test_mode``
+     - Resets
      - Clocks
    * - func
      - 0
      - 0
+     - as driven
      - ``clk`` 800 MHz, ``pclk`` 100 MHz
    * - shift
      - 1
      - 1
+     - held at 1
      - both 200 MHz
 
 Tie ``scan_en`` and ``test_mode`` to the chip's test controller, which holds both
-at 0 in functional operation. Eight chains run from ``scan_in[n]`` to
-``scan_out[n]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``.
+at 0 in functional operation. ``test_mode`` opens every clock gate and makes
+both resets follow their ports directly. Only these two modes are timed. In
+shift, the tester and the chip's scan routing take 2000 ps of the 5000 ps cycle
+on each side of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - 1377 (chains 0 and 3), 1378 (the others)
+     - ``scan_in[n]`` to ``scan_out[n]``
+   * - 7
+     - ``pclk``
+     - 294
+     - ``scan_in[7]`` to ``scan_out[7]``
+
 The chains are inserted after placement, so they exist in the hand-off netlist
-and not in the RTL, where ``scan_out`` is tied low.
+and not in the RTL, where ``scan_out`` is tied low. The eight synchronizer flops
+of the two reset synchronizers and the two toggle synchronizers stay out of the
+chains.
 
 Hand-off views
 ==============
 
-``make`` builds every view from a clean checkout with the installed tools.
+``make views`` collects the views of the final stage in ``build/views``, with
+``MANIFEST``, which lists every file with its size and SHA-256 checksum and the
+commit that built them, marked dirty when the tree held changes. ``make
+check-views`` reads each view back as its user does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 55
+   :widths: 18 62
 
-   * - View
-     - Contents
-   * - GDS
-     - the routed block with its macros
-   * - Netlist
-     - Verilog of the final netlist, scan chains included
-   * - LEF
-     - abstract with pins, M9 supply pins and obstructions that leave the
-       reserved tracks free
-   * - Liberty
-     - timing model of the block at the SS and FF corners
-   * - SDC
-     - one file per mode, ``constraints/tpe_func.sdc`` and
-       ``constraints/tpe_shift.sdc``
-   * - SPEF
-     - parasitics of the routed block
-   * - Rules script
-     - ``flow/rules.tcl``, which applies the three manufacturability rules to a
-       run-time copy of the kit's settings
+   * - File
+     - Contents and how to read it
+   * - ``tpe.gds``
+     - the merged stream of the final database, top cell ``tpe``. It is
+       exactly the file that sign-off's LVS judged. The 18 macros are empty
+       cells named after the kit's abstracts, so merge your memory layout at
+       chip level
+   * - ``tpe.v``
+     - the final netlist with the scan chains, without fill, decap and tap
+       cells. It is exactly the netlist of sign-off's gate-level simulation
+   * - ``tpe.lef``
+     - abstract with the pins above, VDD and VSS on M9, and obstructions. M6
+       and M7 carry the block's wires shape by shape and leave the reserved
+       tracks open. The other layers carry merged obstructions
+   * - ``tpe_slow.lib``, ``tpe_typical.lib``, ``tpe_fast.lib``
+     - timing models at SS (0.63 V), TT (0.7 V) and FF (0.77 V), each written
+       in a session with that corner alone loaded, from the functional
+       constraints and the SPEF. Read one with the cell libraries of its
+       corner
+   * - ``tpe.spef``
+     - parasitics of the routed block from OpenRCX with the kit's rule file
+       and via resistance. The kit has one extraction corner, so the one file
+       serves SS, TT and FF. It differs from sign-off's extraction only in its
+       date line
+   * - ``tpe_func.sdc``, ``tpe_shift.sdc``
+     - the constraints of each mode as resolved on the routed block. They name
+       no file and read with no unmatched object against ``tpe.v`` and
+       ``tpe.spef``. Times are in ps, the unit of the kit's Liberty
+   * - ``rules.tcl``
+     - the manufacturability rules, as the flow applies them
+   * - ``integration.rst``
+     - these notes
 
-Apply ``flow/rules.tcl`` in the chip flow in the same way, so that the padding,
-the clock layer rule and the reserved tracks hold across the chip.
+Read the netlist, SPEF and one mode's SDC together in OpenSTA with the kit's
+cell libraries and the macros' Liberty to time the block flat. With the SS
+libraries this gives the sign-off figures, setup +0.2 ps and hold +11.4 ps in
+func.
+
+The manufacturability rules
+===========================
+
+``flow/kit.tcl`` copies the installed kit's technology, cell and macro LEF, the
+cell Liberty of every corner (the oldest release where the kit has two), the
+macro views and the track and RC settings into ``build/kit`` at build time. It
+reads the copy back and records in ``build/kit/padded_masters.txt`` the masters
+that take padding. The placement stage and the project's own checks read their
+Liberty from this copy, and the other stages read the installed kit itself. No
+rule edits a kit file. ``flow/rules.tcl`` applies each rule in the stages, by
+procedures that query the loaded libraries and the database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - Procedure
+     - Where the flow calls it
+   * - ``rules_reserve_tracks``
+     - floorplan, after the tracks are made. It puts a routing blockage on
+       every fourth M6 and M7 track over the whole die
+   * - ``rules_reserved_tracks``
+     - power grid, which sets its M5 to M8 via stacks between the reserved
+       tracks
+   * - ``rules_padding``
+     - every session before detailed placement. Padding lives in the placer's
+       memory, not in the database
+   * - ``rules_clock_layers``
+     - clock tree, routing, ECO and final timing. It holds the clock trunk
+       nets to M6 and M7
+
+Apply ``rules_padding`` and ``rules_clock_layers`` in the chip flow in the same
+way, so that the padding and the clock layer rule hold across the chip. The
+reserved tracks are the block's side of the crossing rule. At chip level you
+use them and must not block them again.
+
+Known limitations
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40
+
+   * - Limitation
+     - Figure (run 11)
+   * - The design is not signed off, although the sign-off command passes.
+       Clock trunk segments stay off M6 and M7
+     - 19 segments in 4 of 122 trunk nets
+   * - Setup margin at SS, func
+     - +0.2 ps
+   * - The plan holds the macro clock pins 30 to 60 ps ahead of their flops.
+       On sign-off's SPEF the clock report puts most of them too far ahead at
+       SS
+     - 16 of 20 pins 63.9 to 94.1 ps ahead at SS, 1 pin 60.7 ps ahead at FF
+   * - DRC runs on sampled windows only
+     - 56 of 280 windows, 0 judged markers
+   * - Timing, power and IR drop rest on the macros' typical-only views, with
+       a 10% derate
+     - estimates
+   * - The Liberty models differ from the block's own timing (see below)
+     - estimates
+   * - The shift SDC leaves the flops behind clock gates untimed in OpenSTA,
+       where ``test_mode`` holds every gate's test enable at 1. With the 1,186
+       test-enable pins held at 0, as the flow's own shift timing does, every
+       endpoint is timed
+     - 12,763 unconstrained endpoints
+
+Liberty model against the block
+-------------------------------
+
+Each Liberty model was read in OpenSTA around a one-instance wrapper, with the
+budgets of ``tpe_func.sdc`` counted from the clock pins, propagated clocks, a
+BUFx2_ASAP7_75t_R on every input and 5 fF on every output. The block itself was
+timed on the routed database of run 11 with sign-off's SPEF of the same corner
+and the functional constraints. Every port of the four interfaces was compared
+(418 timed ports). The model is optimistic in every direction, so add the
+worst figures below as margin when you time the chip with it (estimates).
+
+.. list-table:: Model optimism at the worst port, ps at SS / TT / FF
+   :header-rows: 1
+   :widths: 22 20 20 20
+
+   * - Interface
+     - Input setup (model accepts a later arrival)
+     - Input hold (model accepts an earlier arrival)
+     - Output, latest arrival (model is earlier)
+   * - lookup
+     - 37.8 / 28.5 / 22.5
+     - 35.6 / 21.8 / 15.4
+     - 50.6 / 33.0 / 25.1
+   * - prefetch and completion
+     - 28.3 / 23.0 / 18.9
+     - 32.1 / 21.5 / 15.6
+     - 47.3 / 30.4 / 21.3
+   * - invalidation
+     - 39.8 / 26.2 / 20.4
+     - 32.8 / 20.2 / 14.0
+     - 48.1 / 31.2 / 22.1
+   * - APB
+     - 17.0 / 11.8 / 10.8
+     - 29.6 / 18.3 / 11.3
+     - 78.3 / 54.2 / 42.2
+
+The models carry one clock-to-output arc for each output, which OpenSTA also
+uses as the earliest arrival. The block's outputs change much earlier, so never
+take an output's hold timing from the model. Use the earliest arrivals below,
+counted from the same edge, or time the block flat.
+
+.. list-table:: Earliest output arrival in the block, ps
+   :header-rows: 1
+   :widths: 30 14 14 14
+
+   * - Interface
+     - SS
+     - TT
+     - FF
+   * - lookup
+     - 371.0
+     - 270.6
+     - 213.0
+   * - prefetch and completion
+     - 351.4
+     - 250.7
+     - 193.5
+   * - invalidation
+     - 395.6
+     - 286.0
+     - 224.4
+   * - APB
+     - 285.4
+     - 198.8
+     - 149.5
+
+The models are written with an ideal edge at every input, the clocks included,
+so the driver's slew reaches neither their constraints nor their clock tree.
+This is the likely cause of the setup and hold differences. It has not been
+tested.

@@ -202,7 +202,41 @@ final_session abstract {
     }
   }
   puts "final: $removed reserved-track blockages left out of the abstract"
-  write_abstract_lef $views/$top.lef
+
+  # Take the obstructions of M6 and M7 shape by shape. The writer's default
+  # bloat merges neighbouring wires into one rectangle and closes most
+  # reserved tracks, while the exact shapes of every layer would give a LEF
+  # of about 90 MB.
+  proc lef_lines {path layers wanted} {
+    set lines {}
+    set inside 0
+    set take [expr {!$wanted}]
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*OBS} $line]} {
+        set inside 1
+      } elseif {$inside && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        set take [expr {($layer in $layers) == $wanted}]
+      } elseif {$inside && [regexp {^\s*END} $line]} {
+        set inside 0
+        set take [expr {!$wanted}]
+      }
+      if {$take} {
+        lappend lines $line
+      }
+    }
+    close $stream
+    return $lines
+  }
+  write_abstract_lef $out/abstract_merged.lef
+  write_abstract_lef -bloat_factor 0 $out/abstract_exact.lef
+  set merged [lef_lines $out/abstract_merged.lef {M6 M7} 0]
+  set end [lsearch -regexp -start [lsearch -regexp $merged {^\s*OBS}] $merged {^\s*END}]
+  set merged [linsert $merged $end {*}[lef_lines $out/abstract_exact.lef {M6 M7} 1]]
+  set stream [open $views/$top.lef w]
+  puts $stream [join $merged \n]
+  close $stream
+  file delete $out/abstract_merged.lef $out/abstract_exact.lef
   puts "final: wrote $views/$top.lef"
 }
 
