@@ -218,6 +218,16 @@ if {![llength $needed] && ![llength $violating_nets]} {
 set database $build/route/$top.odb
 set spef $out/$top.spef
 foreach mode $needed {
+  # Extract a database that an earlier mode repaired in a session of its own.
+  # extract_parasitics orders every net's wires in memory, and a detailed_route
+  # later in the same session reads the ordered wires as broken and reroutes
+  # the whole design.
+  if {$spef eq ""} {
+    eco_session extract_$mode [string map [list MODE $mode DATABASE [list $database]] {
+      eco_load DATABASE "" MODE
+    }]
+    set spef $out/$top.spef
+  }
   set design_repair [expr {$mode eq "func" && $electrical}]
   set body [string map [list MODE $mode DATABASE [list $database] SPEF [list $spef] DESIGN $design_repair] {
     eco_load DATABASE SPEF MODE
