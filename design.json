@@ -62,7 +62,8 @@
       "+test=apb_reset +seed=8",
       "+test=apb +seed=9",
       "+test=strides +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=snapshot_reset +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

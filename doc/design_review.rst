@@ -27,8 +27,13 @@ its ``+test=`` argument.
      - high
      - The install writes its data macro two cycles after its tag, in the data
        slot that its tag grant owns
-     - bench run ``+test=directed`` (installs among hitting lookups, which
-       meet the two-cycle case statistically) and the pipeline model
+     - bench run ``+test=directed +seed=2``, case "R1 forced": a hit on way 0
+       of one set reads its data in exactly the cycle in which a one-beat
+       install into way 0 of an empty set takes the tag macros. The lookup
+       accepted two cycles after the hit returns looked_up = 0, which shows
+       from the ports that the install took that cycle, and the hit matches the
+       reference model. The same run keeps the statistical case (installs
+       among hitting lookups), and the pipeline model covers the order
    * - R2
      - A strided stream requests page 8G+2 alone and gets a 2 MB translation.
        An invalidation of 8G+5 marks nothing, and the install then stages all

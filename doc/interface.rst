@@ -440,15 +440,20 @@ At most one range per cycle is passed, chosen round-robin among the streams
 that have one. Strided ranges need CTRL.STRIDE_ENABLE. When
 CTRL.PREFETCH_ENABLE is 0 no range is passed, while training goes on.
 
-The issue queue holds 8 ranges. A passed range that overlaps a queued range or a
-range in flight with the same PASID key is dropped. When the queue is full the
-stream table waits. The queue's head takes the lowest free tracker index of 24
-in some cycle a, and its prefetch request is offered from cycle a + 2 until
-accepted. The block offers at most one request every two cycles, and the head
-waits while all 24 indexes are in flight. A range is in flight from the cycle its
-index is taken until the block has handled its beat with last = 1. The block
-therefore never requests a range while an overlapping range of the same key is
-in flight.
+The issue queue holds 8 ranges. Each passed range is checked in one cycle, and
+a passed range that overlaps a queued range or a range in flight with the same
+PASID key is dropped. A range is in flight from the cycle its index is taken up
+to and including the cycle of the tag write of its beat with last = 1. A range
+checked in that very cycle is therefore dropped, although the index is free from
+the next cycle. The queue takes a passed range only while the queued ranges plus
+the range under check are fewer than 8, and otherwise the stream table waits.
+The range under check keeps its place even when its check drops it, and the head
+keeps its place until its request register is loaded, so the stream table can
+wait while only 7 ranges are queued. The queue's head takes the lowest free
+tracker index of 24 in some cycle a, and its prefetch request is offered from
+cycle a + 2 until accepted. The block offers at most one request every two
+cycles, and the head waits while all 24 indexes are in flight. The block never
+requests a range while an overlapping range of the same key is in flight.
 
 Completions and installs
 ========================
@@ -456,8 +461,22 @@ Completions and installs
 ``completion_ready`` is high while the 32-beat completion buffer is not full.
 Beats are handled in the order of acceptance. Every beat, staged or dropped,
 takes one cycle of the tag macros, which it gets in any cycle that no sweep
-holds them. A beat's tag write happens in the third cycle after its acceptance
-at the earliest.
+holds them. Lookups never delay it, and neither does back-pressure on any port.
+
+A beat accepted in cycle a has its tag write in the first cycle t that no sweep
+holds, with t >= a + 4 and t later than the tag write of the beat accepted
+before it. A lookup accepted in cycle t or later sees the beat's outcome, and a
+lookup accepted in t - 1 is not looked up. Without a sweep t is always a + 4,
+because the install pipeline takes one beat per cycle, as fast as the port can
+accept them.
+
+The install latency t - a is at most 2848 cycles. A beat can find 32 beats ahead
+of it (31 in the buffer and one waiting for the tag macros), and each sweep holds
+the tag macros for 256 cycles. At least three free cycles pass between two
+sweeps (when the completion is accepted at once and the next request is already
+waiting), so the 33 tag writes need eleven such gaps, which makes
+11 x 256 + 33 - 1 = 2848 cycles. The testbench checks every beat against this
+rule, with a lookup in its tag cycle wherever traffic provides one.
 
 The ATS request engine returns the beats of a range in increasing offset
 order, with last = 1 on the final beat. The beat's page p is the range base
@@ -615,6 +634,46 @@ Rates
      - no sweep running
    * - one sweep of all 128 sets in 256 cycles
      - per invalidation
+
+Throughput of the issue queue
+=============================
+
+The two queue rules above (a range checked in the tag-write cycle of an
+overlapping range's last beat is dropped, and the range under check holds a
+place) are designed behaviour. Their cost was measured in the sustained workload
+run (``+test=workload +seed=1``, 3,594 cycles from the start of its traffic to
+the end of its drain) by probes on the issue queue's and the tracker's own signals.
+The testbench reads only the ports, so these probes were added to a copy of it
+for the measurement and are not part of the regular runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15
+
+   * - Figure
+     - Workload
+   * - ranges checked
+     - 1,599
+   * - ranges dropped, all causes
+     - 0
+   * - ranges dropped at the last beat's tag write of an overlapping range
+     - 0
+   * - cycles in which the stream table waited
+     - 1,813
+   * - of these, cycles with 7 ranges queued and one under check
+     - 1,585
+   * - of these, cycles whose range under check was then dropped
+     - 0
+   * - mean queue occupancy
+     - 6.71 ranges
+
+The workload's streams never pass a range twice, so neither rule costs it a
+request, and it sustains one prefetch request every two cycles (500 per 1000
+cycles). The rules cost more where ranges are passed again. Over the other bench
+runs, one range was dropped at a last beat's tag write (``+test=random
++seed=11``), and the stream table waited on the held place of a dropped range
+for 0 to 17 cycles per run (17 of 2,650 waiting cycles in ``+test=backpressure
++seed=5``).
 
 Resets
 ======

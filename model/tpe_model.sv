@@ -56,6 +56,20 @@ package tpe_model;
     return (first >> larger) == (second >> larger);
   endfunction
 
+  // Duplicate check of a passed range against one tracked range of the tracker. A tracked range blocks
+  // ranges of its key that overlap it up to and including the cycle of its last beat's tag write, so a
+  // range checked in that cycle is dropped although the index is free from the next cycle.
+  function automatic bit blocks(int unsigned key, longint unsigned base, int size, int unsigned tracked_key,
+                                longint unsigned tracked_base, int tracked_size, bit released);
+    return !released && key == tracked_key && overlap(base, size, tracked_base, tracked_size);
+  endfunction
+
+  // Issue queue places. The queue takes a range only while the queued ranges plus the range under check
+  // are fewer than ISSUE_DEPTH. The range under check holds its place even when its check drops it, and the
+  // head holds its place until its request register is loaded, so the stream table can wait while only
+  // ISSUE_DEPTH - 1 ranges stay queued.
+  localparam int ISSUE_DEPTH = 8;
+
   function automatic bit permitted(logic [6:0] attr, bit write, bit execute, bit privileged);
     return (!write || attr[ATTR_W]) && (!execute || attr[ATTR_X]) && (!privileged || attr[ATTR_PRIV]);
   endfunction

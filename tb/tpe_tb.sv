@@ -144,6 +144,21 @@ module tpe_tb;
   longint count_predicted = 0;
   int hit_latency_max = 0;
 
+  // Install timing: a beat's tag write comes in the first cycle free of a sweep from acceptance + 4 on,
+  // and after the tag write of the beat before it
+  localparam int INSTALL_EARLIEST = 4;
+  localparam int INSTALL_BOUND = 2848;
+  longint last_grant = -1000;
+  bit install_slot[longint];
+  int install_latency[longint];
+  longint install_beats = 0;
+  int install_latency_max = 0;
+  longint install_confirmed = 0;
+  int install_confirmed_max = 0;
+  longint last_beat_accepted = -1;
+  int last_victim = -1;
+  int last_victim_set = -1;
+
   // Workload windows
   bit measuring = 1'b0;
   longint measure_first = -1;
@@ -199,6 +214,7 @@ module tpe_tb;
     bit poisoned;
     bit sweep_skip;
     bit predicted;
+    longint slot;
     bit certain;
     bit model_hit;
     staged_t model_entry;
@@ -318,7 +334,6 @@ module tpe_tb;
   bit cpl_presenting = 1'b0;
   int answer_serial = 0;
   pending_beat_t pending_beats[$];
-  longint last_bound = 0;
   prefetch_log_t prefetch_log[$];
   prefetch_log_t recent_ranges[$];
 
@@ -555,15 +570,33 @@ module tpe_tb;
     else count_drops++;
     if (verbose) note($sformatf("model applies beat of range %0d: drop %0d, staged %0h/%0d PA %0h%s", beat.alloc, result.drop,
                                 result.entry.base, result.entry.size, result.entry.ppage, unsure ? ", set uncertain" : ""));
-    if (result.drop == DROP_NONE) void'(staging.install(result.entry));
+    if (result.drop == DROP_NONE) begin
+      last_victim = staging.install(result.entry);
+      last_victim_set = set_of(result.entry.base, result.entry.key);
+    end
     if (tracked && beat.word[CPL_LAST]) allocs[beat.alloc].released = 1;
     count_applied++;
   endfunction
 
-  function automatic void apply_beats(longint limit);
-    while (pending_beats.size() > 0 && pending_beats[0].bound <= limit) begin
-      apply_beat(pending_beats.pop_front());
-    end
+  // Grant the tag macros to the oldest beat, the way the install pipeline does
+  function automatic void grant_beat();
+    longint ready;
+    int latency;
+    if (pending_beats.size() == 0) return;
+    ready = pending_beats[0].accepted + INSTALL_EARLIEST;
+    if (ready < last_grant + 1) ready = last_grant + 1;
+    if (cycle < ready || (cycle >= sweep_from && cycle <= sweep_to)) return;
+    latency = int'(cycle - pending_beats[0].accepted);
+    if (latency > INSTALL_BOUND)
+      fail($sformatf("beat accepted in cycle %0d has its tag write %0d cycles later, over the bound of %0d",
+                     pending_beats[0].accepted, latency, INSTALL_BOUND));
+    if (latency > install_latency_max) install_latency_max = latency;
+    install_beats++;
+    install_slot[cycle] = 1;
+    install_latency[cycle] = latency;
+    last_grant = cycle;
+    pending_beats[0].bound = cycle;
+    apply_beat(pending_beats.pop_front());
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -585,7 +618,9 @@ module tpe_tb;
     cpl_queue.delete();
     cpl_presenting = 0;
     pending_beats.delete();
-    last_bound = 0;
+    last_grant = -1000;
+    install_slot.delete();
+    install_latency.delete();
     inval_queue.delete();
     inval_presenting = 0;
     inval_active = 0;
@@ -621,21 +656,16 @@ module tpe_tb;
     logic [7:0] bits;
     bit touched[SETS];
     bit [127:0] mask;
-    int k;
     inval = inval_current;
     inval_held = 0;
     held_id = -1;
     held_handshake = -1;
 
     // Beats that may land on either side of the kill
-    k = 0;
     foreach (pending_beats[i]) begin
       if (pending_beats[i].accepted <= cycle - 2) begin
         pending_beats[i].straddle = (pending_beats[i].straddle == 0) ? inval_history : -1;
       end
-      if (pending_beats[i].bound < cycle + 272 + 2 * k) pending_beats[i].bound = cycle + 272 + 2 * k;
-      if (pending_beats[i].bound > last_bound) last_bound = pending_beats[i].bound;
-      k++;
     end
 
     // Kill masks of every tracked range
@@ -718,8 +748,18 @@ module tpe_tb;
       fail($sformatf("tag %02h page %0h hit after an invalidation was accepted while it was in flight", entry.tag, entry.request.page));
     if (looked_up && entry.sweep_skip)
       fail($sformatf("tag %02h was looked up in a cycle that the sweep owns", entry.tag));
-    if (entry.predicted && !looked_up)
-      fail($sformatf("tag %02h page %0h was not looked up although no install or sweep took its cycle", entry.tag, entry.request.page));
+    if (!entry.sweep_skip && entry.predicted) begin
+      if (install_slot.exists(entry.slot)) begin
+        if (looked_up)
+          fail($sformatf("tag %02h was looked up in cycle %0d, which the beat accepted %0d cycles before should have taken",
+                         entry.tag, entry.slot, install_latency[entry.slot]));
+        install_confirmed++;
+        if (install_latency[entry.slot] > install_confirmed_max) install_confirmed_max = install_latency[entry.slot];
+      end else if (!looked_up) begin
+        fail($sformatf("tag %02h page %0h was not looked up although no install or sweep took its cycle %0d", entry.tag,
+                       entry.request.page, entry.slot));
+      end
+    end
 
     // Hit correctness against the page table
     if (hit) begin
@@ -734,7 +774,7 @@ module tpe_tb;
     end
 
     // Exact staged contents where the model is certain
-    if (entry.predicted && entry.certain && !entry.poisoned) begin
+    if (entry.predicted && looked_up && entry.certain && !entry.poisoned) begin
       count_predicted++;
       if (hit != entry.model_hit)
         fail($sformatf("tag %02h key %0h page %0h: hit %0d, staged contents give %0d", entry.tag,
@@ -775,7 +815,8 @@ module tpe_tb;
     entry.accepted = cycle;
     entry.poisoned = (inval_accept_cycle == cycle);
     entry.sweep_skip = (cycle + 1 >= sweep_from && cycle + 1 <= sweep_to);
-    entry.predicted = !entry.sweep_skip && pending_beats.size() == 0 && core_up > 6;
+    entry.slot = cycle + 1;
+    entry.predicted = !entry.sweep_skip && core_up > 6;
     entry.certain = 0;
     entry.model_hit = 0;
     entry.model_entry = '{default: 0};
@@ -815,7 +856,7 @@ module tpe_tb;
       if (!index_used[j]) fail($sformatf("tracker index %0d allocated while index %0d was never used", index, j));
     end
     foreach (allocs[id]) begin
-      if (!allocs[id].last_sent && allocs[id].key == key && overlap(allocs[id].base, allocs[id].size, base, size))
+      if (blocks(key, base, size, allocs[id].key, allocs[id].base, allocs[id].size, allocs[id].released))
         fail($sformatf("range %0h/%0d of key %0h requested again while range %0h/%0d is in flight", base, size, key,
                        allocs[id].base, allocs[id].size));
     end
@@ -870,11 +911,9 @@ module tpe_tb;
     beat.alloc = cpl_current.alloc;
     beat.accepted = cycle;
     beat.straddle = 0;
-    beat.bound = cycle + 16;
-    if (last_bound + 2 > beat.bound) beat.bound = last_bound + 2;
-    if (cycle <= sweep_to && sweep_to + 16 > beat.bound) beat.bound = sweep_to + 16;
-    last_bound = beat.bound;
+    beat.bound = -1;
     pending_beats.push_back(beat);
+    last_beat_accepted = cycle;
     count_beats++;
     if (verbose) note($sformatf("beat %032h for range %0d", beat.word, beat.alloc));
     if (beat.alloc >= 0 && beat.word[CPL_LAST] && allocs.exists(beat.alloc)) begin
@@ -945,7 +984,7 @@ module tpe_tb;
         fail($sformatf("completion_ready is low with at most %0d beats buffered", count_beats - count_applied));
     end
 
-    apply_beats(cycle);
+    grant_beat();
 
     if (inval_req_valid && inval_req_ready) accept_inval();
 
@@ -1716,6 +1755,107 @@ module tpe_tb;
     wait_quiet();
   endtask
 
+  // The install takes the tag macros in the cycle in which a hit reads its data, and picks the hit's way in another set
+  task automatic case_r1_forced();
+    int unsigned key_a;
+    int unsigned key_b;
+    longint unsigned base_a;
+    longint unsigned base_b;
+    longint unsigned page_a;
+    int set_a;
+    int set_b;
+    int set;
+    int alloc_b;
+    bit empty;
+    int ids[$];
+    staged_t entry;
+    logic [39:0] expected_ppage;
+    longint beat_cycle;
+    longint read_cycle;
+
+    note("R1 forced: an install granted in the data-read cycle of a hit on the same way");
+    clean_slate();
+    lookup_valid_percent = 100;
+    rsp_ready_percent = 100;
+    cpl_valid_percent = 100;
+    key_a = 21'h12_0201;
+    base_a = region_page();
+    pages.force_size(key_a, base_a, 0);
+    run_stream(key_a, base_a, 1, 3, 2);
+    wait_quiet();
+
+    // Find a staged page of the first stream in way 0
+    page_a = 0;
+    set_a = -1;
+    for (longint unsigned p = base_a + 8; p < base_a + 24; p++) begin
+      set = set_of(p, key_a);
+      entry = staging.way[set][0];
+      if (page_a == 0 && entry.valid && entry.key == key_a && in_range(p, entry.base, entry.size)) begin
+        page_a = p;
+        set_a = set;
+      end
+    end
+    if (page_a == 0) fail("R1 forced: no staged page of the first stream lies in way 0");
+    void'(staging.lookup(key_a, page_a, 0, 0, 0, entry, set));
+    expected_ppage = entry.ppage | 40'(page_a - entry.base);
+
+    // Hold a one-beat range of a second stream whose set is empty, so its victim is way 0
+    key_b = 21'h12_0300;
+    base_b = region_page();
+    for (int tries = 0; tries < 200; tries++) begin
+      set_b = set_of(base_b + 8, key_b);
+      empty = 1;
+      for (int w = 0; w < WAYS; w++) if (staging.way[set_b][w].valid) empty = 0;
+      if (set_b != set_a && empty) break;
+      key_b++;
+    end
+    pages.force_size(key_b, base_b, 3);
+    ats_hold = 1;
+    run_stream(key_b, base_b, 1, 3, 2);
+    wait_cycles(30);
+    alloc_b = -1;
+    foreach (ats_schedule[i]) begin
+      if (alloc_b < 0 && allocs[ats_schedule[i].alloc].key == key_b && allocs[ats_schedule[i].alloc].base == base_b + 8) begin
+        alloc_b = ats_schedule[i].alloc;
+        ats_schedule.delete(i);
+        break;
+      end
+    end
+    if (alloc_b < 0) fail("R1 forced: the second stream's first range is not in flight");
+
+    // Offer the beat with the first of seven back-to-back lookups: the second lookup reads its data in the
+    // cycle of the install's tag grant, and the fourth loses its tag cycle to the install
+    form_answer(alloc_b);
+    if (cpl_queue.size() != 1) fail($sformatf("R1 forced: the held range answers with %0d beats, expected 1", cpl_queue.size()));
+    for (int i = 0; i < 4; i++) ids.push_back(push_lookup(key_a, page_a));
+    ids.push_back(push_lookup(key_b, base_b + 11, 0, 0, 0, 1));
+    ids.push_back(push_lookup(key_a, page_a, 0, 0, 0, 1));
+    ids.push_back(push_lookup(key_b, base_b + 8, 0, 0, 0, 1));
+    wait_all(ids);
+
+    // Check the cycles from the ports: the fourth lookup was not looked up although no sweep ran
+    beat_cycle = last_beat_accepted;
+    read_cycle = result_accepted[ids[1]] + 3;
+    if (result_accepted[ids[0]] != beat_cycle || result_accepted[ids[3]] != beat_cycle + 3)
+      fail($sformatf("R1 forced: lookups accepted in cycles %0d to %0d, the beat in %0d", result_accepted[ids[0]],
+                     result_accepted[ids[3]], beat_cycle));
+    if (looked_up_of(ids[3]) || !looked_up_of(ids[2]) || !looked_up_of(ids[4]))
+      fail("R1 forced: the install did not take exactly the tag cycle in which the second lookup read its data");
+    if (!install_slot.exists(read_cycle) || last_victim != 0 || last_victim_set != set_b)
+      fail($sformatf("R1 forced: the model installs into set %0d way %0d, expected set %0d way 0", last_victim_set, last_victim, set_b));
+    foreach (ids[i]) begin
+      if (i == 3) continue;
+      if (!hit_of(ids[i])) fail($sformatf("R1 forced: lookup %0d of the case missed", i));
+    end
+    if (result_data[ids[1]][LRSP_PPAGE_LSB +: PPAGE_BITS] != expected_ppage || result_data[ids[1]][LRSP_ATTR_LSB +: ATTR_BITS] != entry.attr ||
+        int'(result_data[ids[1]][LRSP_SIZE_LSB +: 2]) != entry.size)
+      fail($sformatf("R1 forced: the hit in the install's tag cycle returned %h, the model gives PA page %0h", result_data[ids[1]], expected_ppage));
+    note($sformatf("R1 forced: hit of set %0d way 0 read its data in cycle %0d, in which the install into set %0d way 0 took the tag macros",
+                   set_a, read_cycle, set_b));
+    ats_hold = 0;
+    wait_quiet();
+  endtask
+
   task automatic case_r2();
     int unsigned key;
     longint unsigned base;
@@ -2157,6 +2297,7 @@ module tpe_tb;
     case_kill_all();
     case_r11();
     case_r1();
+    case_r1_forced();
     case_r2();
     case_r4();
     case_r5();
@@ -2363,6 +2504,60 @@ module tpe_tb;
     wait_quiet();
     if (invals_done < 8) fail($sformatf("only %0d invalidations completed", invals_done));
     check_counters("inval");
+    case_install_bound();
+    check_counters("inval, install bound");
+  endtask
+
+  // Back-to-back sweeps with a full completion buffer give the longest install latency
+  task automatic case_install_bound();
+    int unsigned key;
+    longint unsigned base;
+    int unsigned probe_key;
+    longint unsigned probe_page;
+    int confirmed_before;
+    note("install bound: back-to-back sweeps while the completion buffer stays full");
+    lookup_valid_percent = 100;
+    rsp_ready_percent = 100;
+    cpl_valid_percent = 100;
+    inval_cpl_ready_percent = 100;
+    interleave_percent = 0;
+    ats_delay_max = 12;
+    clean_slate();
+
+    // Hold 24 ranges of eight one-page beats each
+    ats_hold = 1;
+    for (int s = 0; s < 8; s++) begin
+      key = 21'h13_0000 | (s * 4);
+      base = region_page();
+      pages.force_size(key, base, 0);
+      run_stream(key, base, 1, 3, 2);
+      run_stream(key, base + 8, 1, 1, 2);
+    end
+    wait_cycles(60);
+    if (ats_schedule.size() != TRACKER_ENTRIES) fail($sformatf("install bound: %0d ranges held, expected %0d", ats_schedule.size(), TRACKER_ENTRIES));
+
+    // Queue fourteen invalidations of an unused key, then let the answers go with a lookup in every cycle
+    for (int i = 0; i < 14; i++) push_inval(21'h13_FF00, 1'b0, random_page(), 0);
+    while (!inval_active) @(posedge clk);
+    ats_hold = 0;
+    probe_key = 21'h13_FE00;
+    probe_page = region_page();
+    feeding = 1;
+    fork
+      while (feeding) begin
+        if (lookup_queue.size() < 2) void'(push_lookup(probe_key, probe_page));
+        @(posedge clk);
+      end
+    join_none
+    confirmed_before = install_confirmed_max;
+    install_confirmed_max = 0;
+    wait_inval_done(5000);
+    feeding = 0;
+    wait_quiet();
+    note($sformatf("install bound: longest install latency met by a lookup %0d cycles, bound %0d", install_confirmed_max, INSTALL_BOUND));
+    if (install_confirmed_max != INSTALL_BOUND) fail("install bound: back-to-back sweeps did not reach the bound exactly");
+    if (confirmed_before > install_confirmed_max) install_confirmed_max = confirmed_before;
+    inval_cpl_ready_percent = 100;
   endtask
 
   task automatic test_backpressure();
@@ -3048,6 +3243,141 @@ module tpe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core reset around a snapshot transfer
+
+  // Reset both domains at one pclk phase, so every trial starts the transfer handshake alike
+  task automatic restart_both();
+    @(posedge pclk);
+    #3.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #4.0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    streams.prefetch_enable = 1;
+    streams.stride_enable = 1;
+    streams.distance = 2;
+    streams.threshold = 2;
+    repeat (12) @(posedge pclk);
+  endtask
+
+  // Run one trial with a lookup in every cycle and a snapshot request. rst_n is asserted for three cycles
+  // from a given core cycle after the request's setup phase starts, or not at all when the offset is negative.
+  task automatic snapshot_trial(int offset, output logic [31:0] words[9], output longint updates_at_reset,
+                                output longint done_after);
+    logic [31:0] status;
+    longint setup_cycle;
+    int unsigned key;
+    longint unsigned page;
+    int polls;
+
+    restart_both();
+    key = 21'h1D_0001;
+    page = 64'h1234_5000;
+    feeding = 1;
+    fork
+      while (feeding) begin
+        if (lookup_queue.size() < 2) begin
+          void'(push_lookup(key, page));
+          page++;
+        end
+        @(posedge clk);
+      end
+    join_none
+    repeat (8) @(posedge pclk);
+
+    updates_at_reset = -1;
+    fork
+      apb_write(REG_SNAPSHOT, 32'h1);
+      if (offset >= 0) begin
+        @(posedge apb_psel);
+        setup_cycle = cycle;
+        while (cycle < setup_cycle + offset) @(posedge clk);
+        #(period_ns * 0.35);
+        feeding = 0;
+        updates_at_reset = count_updates;
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        #(period_ns * 0.45);
+        rst_n = 1'b1;
+      end
+    join
+    if (offset < 0) setup_cycle = cycle - 16;
+
+    // Wait for the copy, then read every word
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 50) fail("snapshot_reset: the snapshot stays busy");
+    end while (status[0]);
+    done_after = cycle - setup_cycle;
+    feeding = 0;
+    for (int k = 0; k < 8; k++) apb_read(12'(REG_LOOKUPS + 4 * k), words[k]);
+    words[8] = status;
+  endtask
+
+  task automatic test_snapshot_reset();
+    logic [31:0] reference[9];
+    logic [31:0] words[9];
+    longint updates_at_reset;
+    longint done_after;
+    longint reference_updates;
+    int last_offset;
+    int first_old;
+    int mixed;
+    int early_clear;
+    bit is_old;
+    bit is_clear;
+    string outcome;
+
+    note("snapshot_reset: reference transfer with no core reset");
+    ats_hold = 1;
+    snapshot_trial(-1, reference, updates_at_reset, done_after);
+    reference_updates = longint'(reference[3]);
+    note($sformatf("snapshot_reset: reference holds %0d lookups, %0d updates, %0d prefetches, STATUS %08h, copied within %0d cycles",
+                   reference[0], reference[3], reference[4], reference[8], done_after));
+    if (reference[0] == 0 || reference[3] == 0 || reference[4] == 0 || reference[8][6:2] == 0)
+      fail("snapshot_reset: the reference snapshot must hold nonzero lookups, updates, prefetches and TRACKER_USED");
+
+    // Step the reset through the request, the capture, the acknowledge and the copy
+    last_offset = int'(done_after) + 8;
+    first_old = -1;
+    mixed = 0;
+    early_clear = 0;
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      snapshot_trial(offset, words, updates_at_reset, done_after);
+      is_old = 1;
+      is_clear = 1;
+      foreach (words[k]) begin
+        if (words[k] != reference[k]) is_old = 0;
+        if (words[k] != 32'h0) is_clear = 0;
+      end
+      if (is_old) outcome = "as captured before the reset";
+      else if (is_clear) outcome = "cleared";
+      else outcome = "mixed";
+      note($sformatf("snapshot_reset: reset %0d cycles after the request, %0d updates accepted by then: %s",
+                     offset, updates_at_reset, outcome));
+      if (!is_old && !is_clear) begin
+        mixed++;
+        note($sformatf("snapshot_reset: words %p, reference %p", words, reference));
+      end
+      if (is_old && first_old < 0) first_old = offset;
+      if (!is_old && first_old >= 0) mixed++;
+
+      // Eight more lookups than the reference holds put its capture edge well before the reset
+      if (is_clear && updates_at_reset >= reference_updates + 8) early_clear++;
+    end
+    ats_hold = 0;
+    note($sformatf("snapshot_reset: %0d trials, first intact snapshot at offset %0d, %0d mixed or out of order, %0d cleared after the capture",
+                   last_offset + 1, first_old, mixed, early_clear));
+    if (mixed > 0) fail("snapshot_reset: a read mixed values of different edges, or a later reset left an older snapshot");
+    if (early_clear > 0) fail("snapshot_reset: a core reset after the capture changed what is read");
+    restart_both();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Everything at once
 
   task automatic test_random();
@@ -3106,7 +3436,7 @@ module tpe_tb;
     foreach (index_owner[i]) index_owner[i] = -1;
     key_pool = '{21'h10_0011, 21'h10_0122, 21'h1A_BC03, 21'h00_0011, 21'h1F_FF7E, 21'h10_0400};
     foreach (actors[i]) new_actor(i);
-    limit_us = 80.0;
+    limit_us = (test_name == "snapshot_reset") ? 150.0 : 80.0;
     fork
       begin
         #(limit_us * 1000.0);
@@ -3141,11 +3471,14 @@ module tpe_tb;
       "apb": test_apb();
       "strides": test_strides();
       "random": test_random();
+      "snapshot_reset": test_snapshot_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     note($sformatf("%0d hits checked against the page table, %0d lookups against the staged contents",
                    count_checked_hits, count_predicted));
+    note($sformatf("install latency: %0d beats, longest %0d cycles against a bound of %0d; %0d beats met by a lookup in their tag cycle, longest %0d",
+                   install_beats, install_latency_max, INSTALL_BOUND, install_confirmed, install_confirmed_max));
     $display("BENCH PASS");
     $finish;
   end
