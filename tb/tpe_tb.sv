@@ -2678,30 +2678,26 @@ module tpe_tb;
     ats_hold = 0;
     check_counters("R6");
 
-    note("core_reset: a snapshot requested during a core reset waits for the core");
+    note("core_reset: a snapshot requested during a core reset completes with the cleared counts");
     fork
-      core_reset(120, 0);
+      core_reset(400, 0);
       begin
         logic [31:0] value;
+        int polls;
         wait_cycles(8);
         apb_write(REG_SNAPSHOT, 32'h1);
-        apb_read(REG_STATUS, value);
-        if (!value[0]) fail("snapshot finished while the core was in reset");
+        polls = 0;
+        do begin
+          apb_read(REG_STATUS, value);
+          polls++;
+          if (polls > 12) fail("snapshot stays busy while the core is in reset");
+        end while (value[0]);
+        if (rst_n) fail("the core reset ended before the snapshot could be judged");
+        for (int a = REG_LOOKUPS; a <= REG_SWEEP_CYCLES; a += 4) apb_expect(12'(a), 32'h0);
       end
     join
-    begin
-      logic [31:0] value;
-      int polls;
-      polls = 0;
-      do begin
-        apb_read(REG_STATUS, value);
-        polls++;
-        if (polls > 50) fail("snapshot stays busy after the core reset");
-      end while (value[0]);
-      for (int a = REG_LOOKUPS; a <= REG_SWEEP_CYCLES; a += 4) apb_expect(12'(a), 32'h0);
-    end
 
-    note("core_reset: the APB side keeps its snapshot while a request waits through a core reset");
+    note("core_reset: a snapshot requested around a core reset never mixes kept and cleared counts");
     for (int round = 0; round < 10; round++) begin
       int ids[$];
       key = 21'h10_0050 + round;
@@ -2720,13 +2716,23 @@ module tpe_tb;
         end
         begin
           logic [31:0] value;
+          bit cleared;
           repeat (2) @(posedge pclk);
           apb_write(REG_SNAPSHOT, 32'h1);
+
+          // Each word holds the kept counts until the new copy lands, and the new copy is
+          // either the same counts, taken before the reset, or the cleared counts. Once a
+          // word reads cleared, every later word must read cleared too.
+          cleared = 0;
           for (int k = 0; k < 8; k++) begin
             apb_read(12'(REG_LOOKUPS + 4 * k), value);
-            if (!rst_n && value != kept_snapshot[k])
-              fail($sformatf("counter %03h reads %0d during a core reset with a snapshot waiting, the kept snapshot holds %0d",
+            if (value != kept_snapshot[k] && value != 0)
+              fail($sformatf("counter %03h reads %0d around a core reset, neither the kept count %0d nor 0",
                              REG_LOOKUPS + 4 * k, value, kept_snapshot[k]));
+            if (cleared && value != 0)
+              fail($sformatf("counter %03h reads %0d after an earlier word of the same copy read 0",
+                             REG_LOOKUPS + 4 * k, value));
+            if (value == 0 && kept_snapshot[k] != 0) cleared = 1;
           end
         end
       join
