@@ -117,6 +117,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory faults || status=1; \
 	$(MAKE) --no-print-directory model || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	echo "signoff: own checks and sign-off finished with status $$status"; \
 	exit $$status
 

@@ -357,6 +357,12 @@ hold is also met at the FF corner. Paths between the two clocks are bounded by a
 maximum delay of one core period. Every crossing uses ``tpe_sync``. CTRL and the
 snapshot request cross on one toggle handshake, and the core's counter and
 status copies cross as held data that the returning acknowledge qualifies.
+The core half of that handshake and the snapshot belong to the APB side. They
+reset from ``presetn`` through a third synchronizer on ``clk``
+(``u_handshake_reset``), never from ``rst_n``, so a core reset cannot change a
+snapshot while the APB side copies it or repeat a capture that was already
+acknowledged. The counters clear from a registered copy of the core reset, so a
+capture sees each counter either before or after its clear.
 
 Each reset port is asserted asynchronously and released by a two-stage reset
 synchronizer on its own clock. Everything behind it resets synchronously,
@@ -623,10 +629,22 @@ more than 16 gates is split into groups by height, with a buffer for each group.
 The split gates spread one enable over a unit's area, and its routed wire is
 too slow at the far pins without the split.
 
-The trunk nets are routed in detail before every other net. M2 to M5 are
-blocked outside a window of 0.2 um around each of their pins, and their guides
-are moved up to M6 and M7 apart from one via stack at each pin. The other nets
-are then routed around them.
+Before global routing, every cell with a pin on a trunk net is checked against
+the vertical supply straps on M3 to M5. A pin must keep at least 0.05 um of its
+shapes 0.1 um clear of any strap, so that a via stack can rise straight to M6
+above it. A cell that fails moves along its row, by whole sites and at most 20
+sites, to the nearest place that passes and is free with the padding of both
+neighbours kept, so no legalization moves it back. A cell with no such place
+within reach stays and is reported by the route stage.
+
+The trunk nets are then routed in detail before every other net. M2 to M5 are
+blocked outside a window of 0.2 um around each of their pins, widened across
+any supply strap that crosses it, and their guides are moved up to M6 and M7
+apart from one via stack at each pin. A net that still jogs below M6 away from
+its pins is routed again with the jog blocked. The trunk wires are then marked
+FIXED, because the detailed router leaves such a net alone and would otherwise
+reroute a trunk next to a violation of another net. The other nets are routed
+around them.
 
 Threshold voltages
 ==================

@@ -125,6 +125,12 @@ proc route_session {name body} {
 route_session global {
   route_load $build/cts/$top.odb func
   rules_padding
+
+  # Clear the trunk pins of the supply straps, so that each has a free stack to M6
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  trunk_clear_sites [rules_clock_trunk_nets] [expr {round(0.1 * $dbu)}] [expr {round(0.05 * $dbu)}] 20
+  detailed_placement
+  check_placement -verbose
   pin_access
   if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose} message]} {
     write_db $out/global_route_failed.odb
@@ -191,29 +197,63 @@ if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)] && $::env(STOP_AFTER_GLOBAL_ROU
 } else {
   # Fill every gap with decap and filler cells before detailed routing, so the
   # router sees their shapes. Route the clock trunks first and alone, with
-  # M2 to M5 blocked outside a window of 0.2 um around each of their pins,
-  # then remove the blockages and route everything else. The router keeps
-  # a net that is already routed through its first three iterations and
-  # only reroutes it later next to a violation. The trunk pass stops after
-  # 8 iterations, since what remains then stands against the temporary
+  # M2 to M5 blocked outside a window around each of their pins, then remove
+  # the blockages and route everything else. The trunk pass stops after 8
+  # iterations, since what remains then stands against the temporary
   # blockages.
   route_session trunks {
     route_load $out/global_route.odb func
     filler_placement $fill_cells
     check_placement -verbose
     global_connect
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set trunks [rules_clock_trunk_nets]
     trunk_lift_guides $trunks
-    set saved [trunk_set_aside_guides $trunks]
-    set windows [trunk_pin_windows $trunks [expr {round(0.2 * $dbu)}] [expr {round(0.04 * $dbu)}]]
-    set blockages [trunk_block_outside {M2 M3 M4 M5} $windows]
-    detailed_route -output_drc $out/route_trunks_drc.rpt -droute_end_iter 8 -verbose 1
-    foreach blockage $blockages {
-      odb::dbObstruction_destroy $blockage
-    }
-    trunk_restore_guides $saved
+    trunk_route $trunks {} $out/route_trunks_drc.rpt
     write_db $out/trunks.odb
+  }
+
+  # Reroute each net that jogs below M6 away from its own pins, with every
+  # jog found so far blocked, for up to three rounds. Each round runs in a
+  # session of its own, because a second detailed_route in one session
+  # rebuilt the removed net exactly as before, through the new blockage.
+  file delete $out/trunk_jogs.txt
+  for {set round 1} {$round <= 3} {incr round} {
+    route_session trunk_jogs_$round {
+      route_load $out/trunks.odb func
+      set trunks [rules_clock_trunk_nets]
+      set jogs [trunk_jogs $trunks]
+      set stream [open $out/trunk_jogs_left.txt w]
+      puts $stream [llength $jogs]
+      close $stream
+      puts "route: [llength $jogs] jog wires below M6"
+      if {[llength $jogs] > 0} {
+        set stream [open $out/trunk_jogs.txt a]
+        set jogged {}
+        foreach jog $jogs {
+          lassign $jog net layer x0 y0 x1 y1
+          puts "route: [$net getName] runs on $layer from ($x0, $y0) to ($x1, $y1) dbu on no pin"
+          puts $stream [list $layer $x0 $y0 $x1 $y1]
+          if {$net ni $jogged} {
+            lappend jogged $net
+          }
+        }
+        close $stream
+        set stream [open $out/trunk_jogs.txt]
+        set blocked [split [string trim [read $stream]] \n]
+        close $stream
+        foreach net $jogged {
+          odb::dbWire_destroy [$net getWire]
+        }
+        trunk_route $trunks $blocked $out/route_trunks_drc.rpt
+        write_db $out/trunks.odb
+      }
+    }
+    set stream [open $out/trunk_jogs_left.txt]
+    set left [string trim [read $stream]]
+    close $stream
+    if {$left == 0} {
+      break
+    }
   }
 
   # Route the rest in detail with the pinned thread count. Violations that
@@ -222,6 +262,24 @@ if {[info exists ::env(STOP_AFTER_GLOBAL_ROUTE)] && $::env(STOP_AFTER_GLOBAL_ROU
   route_session detail {
     route_load $out/trunks.odb func
     global_connect
+
+    # Fix the trunk wires, apart from nets that still violate against
+    # something other than the temporary blockages. The router leaves a net
+    # alone whose wire starts with a FIXED path, and would otherwise reroute
+    # a trunk next to a violation of another net.
+    set trunks [rules_clock_trunk_nets]
+    set open [trunk_nets_in_violation $trunks $out/route_trunks_drc.rpt]
+    foreach net $open {
+      puts "route: [$net getName] keeps a violation from the trunk pass and stays routable"
+    }
+    set fixed {}
+    foreach net $trunks {
+      if {$net ni $open} {
+        lappend fixed $net
+      }
+    }
+    trunk_set_wire_type $fixed FIXED
+
     detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 30 -verbose 1
     set violations 0
     if {[file exists $out/route_drc.rpt]} {

@@ -165,7 +165,11 @@ proc rules_reserve_tracks {} {
 #   clock pin counts as one, a clock gate's does not, so a net that feeds
 #   only clock gates is held to M6 and M7 too, which is stricter than the rule.
 # - The detailed router follows the guides but reaches the pins on lower
-#   layers, and its repair steps may leave a guide.
+#   layers, and its repair steps may leave a guide. The route stage therefore
+#   moves trunk cells clear of the supply straps, routes the trunk nets alone
+#   with M2 to M5 blocked outside a window around each of their pins, and
+#   marks their wires FIXED. The router leaves a net alone whose wire starts
+#   with a FIXED path, so the other nets are routed around the trunks.
 # - This OpenROAD has no per-net layer range, in the database or in either
 #   router, and a non-default rule sets width and spacing, never layers.
 #   clock_tree_synthesis -apply_ndr only widens the spacing of the nets
