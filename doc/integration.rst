@@ -85,36 +85,37 @@ from a BUFx2_ASAP7_75t_R, so the driver's delay is included.
      - SS
      - 272.9
      - 240.1 to 322.7
-     - 130.9 to 273.8
+     - 138.6 to 304.4
    * - ``clk``
      - TT
      - 198.3
      -
-     - 98.8 to 213.6
+     - 101.8 to 235.4
    * - ``clk``
      - FF
      - 156.9
      - 136.2 to 192.8
-     - 80.2 to 179.1
+     - 80.6 to 195.3
    * - ``pclk``
      - SS
      - 186.7
      - 156.7 to 198.8
-     - 81.1 to 134.0
+     - 93.0 to 162.7
    * - ``pclk``
      - TT
      - 131.0
      -
-     - 62.2 to 99.5
+     - 67.1 to 118.3
    * - ``pclk``
      - FF
      - 100.2
      - 81.3 to 107.4
-     - 51.3 to 81.1
+     - 53.3 to 94.8
 
 The flop arrivals come from the project's clock report, run on sign-off's SPEF.
 The last column is the insertion delay that the Liberty models carry for the
-clock pin, from an ideal edge at the pin and with the 5% derates. Balance the chip's tree so that the block's
+clock pin, early and late with the block's derates, from the edge that a
+BUFx2_ASAP7_75t_R gives the pin. Balance the chip's tree so that the block's
 clock pin is reached earlier than the neighbours' registers by the mean arrival
 of its corner, and the budgets below hold as written. Of the mean arrival, the
 BUFx2 driver accounts for about 45 ps at SS, which your own driver replaces.
@@ -390,8 +391,8 @@ check-views`` reads each view back as its user does.
    * - ``tpe_slow.lib``, ``tpe_typical.lib``, ``tpe_fast.lib``
      - timing models at SS (0.63 V), TT (0.7 V) and FF (0.77 V), each written
        in a session with that corner alone loaded, from the functional
-       constraints and the SPEF. Read one with the cell libraries of its
-       corner
+       constraints and the SPEF. Their arcs carry the block's derates. Read
+       one with the cell libraries of its corner
    * - ``tpe.spef``
      - parasitics of the routed block from OpenRCX with the kit's rule file
        and via resistance. The kit has one extraction corner, so the one file
@@ -481,13 +482,37 @@ Known limitations
 Liberty model against the block
 -------------------------------
 
-Each Liberty model was read in OpenSTA around a one-instance wrapper, with the
-budgets of ``tpe_func.sdc`` counted from the clock pins, propagated clocks, a
-BUFx2_ASAP7_75t_R on every input and 5 fF on every output. The block itself was
-timed on the routed database of run 11 with sign-off's SPEF of the same corner
-and the functional constraints. Every port of the four interfaces was compared
-(418 timed ports). The model is optimistic in every direction, so add the
-worst figures below as margin when you time the chip with it (estimates).
+The models come from OpenSTA's ``write_timing_model``, one corner to a
+session, with the functional constraints and the SPEF. The writer would count a
+driving cell into every arc on top of your own driver, so the constraints lose
+theirs, and each input keeps the transition that a BUFx2_ASAP7_75t_R gives it
+instead. The writer also sets every ``set_timing_derate`` aside, so the block's
+derates (5% on cells and nets, 10% on the macros) go into annotated delays
+before it runs. Every arc of the models carries them: setup, hold,
+clock-to-output and the clock tree paths.
+
+Leave the block's instance out of your own cell derates for that reason, for
+example:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_tpe0]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_tpe0]
+
+Your derates still apply to your own cells and wires around the block. The
+arcs do not follow the transition at an input, because the setup and hold arcs
+are single values and the clock-to-output tables depend on the load only. With
+a driver much stronger or weaker than BUFx2_ASAP7_75t_R, time the block flat.
+
+Each model, written in this way from run 11's database, was read in OpenSTA
+around a one-instance wrapper, with the budgets of ``tpe_func.sdc`` counted
+from the clock pins, propagated clocks, a BUFx2_ASAP7_75t_R on every input,
+5 fF on every output, and the block's derates on the wrapper but not on the
+model. The block itself was timed on the routed database of run 11 with
+sign-off's SPEF of the same corner and the functional constraints. Every port
+of the four interfaces was compared (418 timed ports), and ``make
+check-views`` repeats the comparison. The table gives the largest optimism
+left at any port of each interface (estimates).
 
 .. list-table:: Model optimism at the worst port, ps at SS / TT / FF
    :header-rows: 1
@@ -498,26 +523,40 @@ worst figures below as margin when you time the chip with it (estimates).
      - Input hold (model accepts an earlier arrival)
      - Output, latest arrival (model is earlier)
    * - lookup
-     - 37.8 / 28.5 / 22.5
-     - 35.6 / 21.8 / 15.4
-     - 50.6 / 33.0 / 25.1
+     - 5.8 / 4.4 / 3.3
+     - 3.2 / 2.1 / 1.8
+     - 0.8 / 1.0 / 2.3
    * - prefetch and completion
-     - 28.3 / 23.0 / 18.9
-     - 32.1 / 21.5 / 15.6
-     - 47.3 / 30.4 / 21.3
+     - 5.9 / 4.5 / 3.5
+     - 10.8 / 8.1 / 5.2
+     - 0.1 / 0 / 0
    * - invalidation
-     - 39.8 / 26.2 / 20.4
-     - 32.8 / 20.2 / 14.0
-     - 48.1 / 31.2 / 22.1
+     - 6.0 / 4.6 / 3.5
+     - 7.3 / 5.1 / 3.9
+     - 0 / 0 / 0
    * - APB
-     - 17.0 / 11.8 / 10.8
-     - 29.6 / 18.3 / 11.3
-     - 78.3 / 54.2 / 42.2
+     - 6.8 / 5.0 / 4.3
+     - 1.2 / 0.8 / 0
+     - 0.5 / 1.2 / 1.8
 
-The models carry one clock-to-output arc for each output, which OpenSTA also
-uses as the earliest arrival. The block's outputs change much earlier, so never
-take an output's hold timing from the model. Use the earliest arrivals below,
-counted from the same edge, or time the block flat.
+Where the figure is 0, the model is pessimistic at every port of the
+interface. Setup and hold at the inputs and the latest output arrival agree
+within 12 ps, the check's tolerance. What is left there is most likely the
+Liberty pin, which holds the wire behind a port as one capacitance, so your
+driver sees no wire resistance. The largest input figure is on
+``completion_data[89]``, whose pin a BUFx2_ASAP7_75t_R drives with a 109 ps
+transition at SS, against 13 ps at the median input.
+
+The models carry one clock-to-output arc for each output, written from the
+latest arrival. ``write_timing_model`` writes no early tables, and OpenSTA
+takes that arc for the earliest arrival too. The models therefore put the
+earliest change of an output up to 828, 615 and 505 ps later than the block
+makes it at SS, TT and FF (``apb_prdata[10]``). OpenSTA reads early arcs only
+from a separate library (``read_liberty -min``), which the writer cannot
+produce. Never take an output's hold timing from the model. Use the earliest
+arrivals below, counted from the edge at the driver of the clock pin, or time
+the block flat from ``tpe.v`` and ``tpe.spef``. The model check fails on this
+difference for as long as the writer gives no early arcs.
 
 .. list-table:: Earliest output arrival in the block, ps
    :header-rows: 1
@@ -544,7 +583,6 @@ counted from the same edge, or time the block flat.
      - 198.8
      - 149.5
 
-The models are written with an ideal edge at every input, the clocks included,
-so the driver's slew reaches neither their constraints nor their clock tree.
-This is the likely cause of the setup and hold differences. It has not been
-tested.
+All figures rest on the macros' typical-only views and are estimates. They hold
+for the functional mode, a BUFx2_ASAP7_75t_R on every input and 5 fF on every
+output.

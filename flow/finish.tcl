@@ -164,9 +164,57 @@ foreach mode {func shift} {
   }]
 }
 
+# Scale the cell and net delays of an SDF by the derates of a constraint
+# file, early on the first value of each triple and late on the last
+proc final_derate_sdf {constraints source target} {
+  set derates {cell {early 1.0 late 1.0} net {early 1.0 late 1.0}}
+  set stream [open $constraints]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^set_timing_derate -(early|late) ([\d.]+) -(cell|net)_delay(?: \[get_lib_cells \{([^\}]*)\}\])?$} \
+        $line -> side factor kind cells]} {
+      if {$cells eq ""} {
+        dict set derates $kind $side $factor
+      }
+      foreach cell [lmap name $cells {lindex [split $name /] end}] {
+        if {![dict exists $derates $cell]} {
+          dict set derates $cell [dict get $derates cell]
+        }
+        dict set derates $cell $side $factor
+      }
+    }
+  }
+  close $stream
+
+  set input [open $source]
+  set output [open $target w]
+  set cell cell
+  while {[gets $input line] >= 0} {
+    if {[regexp {\(CELLTYPE "([^"]+)"\)} $line -> type]} {
+      set cell [expr {[dict exists $derates $type] ? $type : "cell"}]
+    } elseif {[regexp {^\s*\((IOPATH|INTERCONNECT) } $line -> kind]} {
+      set factors [dict get $derates [expr {$kind eq "INTERCONNECT" ? "net" : $cell}]]
+      set early [dict get $factors early]
+      set late [dict get $factors late]
+      set scaled ""
+      while {[regexp -indices {\(([-\d.]+):[-\d.]*:([-\d.]+)\)} $line match first last]} {
+        append scaled [string range $line 0 [expr {[lindex $match 0] - 1}]] [format "(%.4f::%.4f)" \
+          [expr {[string range $line {*}$first] * $early}] [expr {[string range $line {*}$last] * $late}]]
+        set line [string range $line [expr {[lindex $match 1] + 1}] end]
+      }
+      set line $scaled$line
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
 # Write the timing model of each corner in a session of its own, from the
 # functional constraints without their driving cell, which the model would
-# otherwise count into every input arc
+# otherwise count into every arc. A first session measures the transition that
+# the driving cell gives each input, and the model session sets it instead.
+# OpenSTA cannot take a driving cell back, and with ideal edges at the clock
+# pins the model ran 10 to 20 ps early at SS.
 set stream [open $root/constraints/tpe_func.sdc]
 set text [read $stream]
 close $stream
@@ -174,13 +222,41 @@ set stream [open $out/model_func.sdc w]
 puts $stream [regsub -all -line {^set_driving_cell .*$} $text "# driving cell left to the instantiating level"]
 close $stream
 foreach {corner tag} {slow SS typical TT fast FF} {
+  final_session model_slews_$corner [string map [list CORNER $corner TAG $tag] {
+    final_read_corner CORNER TAG
+    read_db $out/$top.odb
+    set_parasitics
+    set ::clock_tree_built 1
+    read_constraints func
+    read_spef $views/$top.spef
+    set stream [open $out/model_CORNER_slews.sdc w]
+    foreach port [all_inputs] {
+      foreach edge {rise fall} {
+        puts $stream [format "set_input_transition -%s %.2f \[get_ports {%s}\]" $edge \
+          [get_property $port slew_max_$edge] [get_full_name $port]]
+      }
+    }
+    close $stream
+    puts "final: wrote $out/model_CORNER_slews.sdc"
+  }]
   final_session model_$corner [string map [list CORNER $corner TAG $tag] {
     final_read_corner CORNER TAG
     read_db $out/$top.odb
     set_parasitics
     set ::clock_tree_built 1
     read_sdc $out/model_func.sdc
+    read_sdc $out/model_CORNER_slews.sdc
     read_spef $views/$top.spef
+
+    # Annotate the derated delays, since write_timing_model sets the derates
+    # aside. The outputs' load comes off first, because the model adds the
+    # load from its own tables.
+    set_load 0 [all_outputs]
+    write_sdf -digits 4 -no_timestamp -no_version $out/model_CORNER.sdf
+    final_derate_sdf $root/constraints/tpe_func.sdc $out/model_CORNER.sdf $out/model_CORNER_derated.sdf
+    read_sdf $out/model_CORNER_derated.sdf
+    report_annotated_delay
+    file delete $out/model_CORNER.sdf $out/model_CORNER_derated.sdf
     write_timing_model -library_name ${top}_CORNER -cell_name $top $views/${top}_CORNER.lib
     puts "final: wrote $views/${top}_CORNER.lib"
   }]
