@@ -5,7 +5,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build}
-work=${WORK:-/var/cache/tpe-work/checks/faults/abstract_obstruction}
+work=${WORK:-$build/checks/faults/abstract_obstruction}
 rm -rf "$work"
 mkdir -p "$work"
 
