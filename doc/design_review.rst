@@ -94,7 +94,8 @@ its ``+test=`` argument.
      - The request and its decoded mask are registered while ready is low, and
        the compare runs from flops in the handshake cycle
      - bench run ``+test=directed`` (valid held high with ready low), and
-       sign-off setup at SS on the kill path, planned
+       sign-off setup at SS on the kill path in run 12: ``inval_req_valid``
+       into ``u_inflight.g_entry[1].kill_q[6]`` at +53.6 ps
    * - R9
      - A macro clock pin of 25 fF on a leaf sized for 20 fF raises its delay at
        SS from 51 to 90 ps. The macro clocks 18 ps late at FF, and hold at its
@@ -114,7 +115,8 @@ its ``+test=`` argument.
        the clock layer rule
      - medium
      - ICGx2 gates, each driving at most 32 flops on one leaf net
-     - planned: sign-off electrical check
+     - sign-off electrical check of run 12 at SS, TT and FF: no pin over the
+       320 ps slew limit, worst 298 ps on a clock-gate enable
    * - R11
      - The kit's 32x46 register-file model ORs each write into the old word and
        ignores its write mask, so a reused completion-buffer entry returns a

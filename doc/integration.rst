@@ -9,10 +9,10 @@ engine. Port behaviour, payloads and registers are in the Interface
 specification, and the block's own floorplan and clocking are in the
 specification and plan.
 
-The block is 193.968 x 131.760 um. Figures below come from run 11 (flow of
-commit a6b18a3, RTL 4efb5dc) and its sign-off run unless a row says otherwise.
-Timing and IR drop rest on the macros' typical-only views, so they are
-estimates.
+The block is 193.968 x 131.760 um. Figures below come from run 12 (a clean
+``make signoff`` of commit 25c2781) and its sign-off run unless a row says
+otherwise. Timing and IR drop rest on the macros' typical-only views, so they
+are estimates.
 
 Reset and the invalidation order
 ================================
@@ -83,34 +83,34 @@ from a BUFx2_ASAP7_75t_R, so the driver's delay is included.
      - Liberty clock tree path, min to max (ps)
    * - ``clk``
      - SS
-     - 272.9
-     - 240.1 to 322.7
-     - 138.6 to 304.4
+     - 279.5
+     - 263.1 to 319.0
+     - 134.4 to 304.3
    * - ``clk``
      - TT
-     - 198.3
+     - 202.2
      -
-     - 101.8 to 235.4
+     - 99.3 to 233.0
    * - ``clk``
      - FF
-     - 156.9
-     - 136.2 to 192.8
-     - 80.6 to 195.3
+     - 159.6
+     - 145.5 to 189.6
+     - 79.4 to 192.5
    * - ``pclk``
      - SS
-     - 186.7
-     - 156.7 to 198.8
-     - 93.0 to 162.7
+     - 181.6
+     - 156.9 to 198.3
+     - 100.0 to 164.3
    * - ``pclk``
      - TT
-     - 131.0
+     - 128.4
      -
-     - 67.1 to 118.3
+     - 73.0 to 121.8
    * - ``pclk``
      - FF
-     - 100.2
-     - 81.3 to 107.4
-     - 53.3 to 94.8
+     - 98.6
+     - 83.3 to 108.5
+     - 57.9 to 97.3
 
 The flop arrivals come from the project's clock report, run on sign-off's SPEF.
 The last column is the insertion delay that the Liberty models carry for the
@@ -135,23 +135,26 @@ Resets
      - synchronized inside on ``clk``. Pin at x = 101.00 um, south edge
    * - ``presetn``
      - asynchronous, active low
-     - synchronized inside on ``pclk``. Pin at x = 92.03 um, south edge
+     - synchronized inside on ``pclk``, and on ``clk`` for the core half of
+       the counter snapshot handshake. Pin at x = 92.03 um, south edge
 
 Either reset may assert at any time and in any order. While a reset is low every
 valid and ready output of its domain is low. The logic behind each reset clears
-synchronously, so keep its clock running while the reset is low. Counting the
-first edge that samples the port high as edge 1, the reset is released at edge
-2, and every port of the domain takes a transfer offered to it by edge 4. Both
-reset inputs are timed only up to their synchronizers, with a 1.25 ns
-``set_max_delay``, and carry no input delay.
+synchronously, so keep its clock running while the reset is low, and both clocks
+while ``presetn`` is low. Counting the first edge that samples the port high as
+edge 1, the reset is released at edge 2, and every port of the domain takes a
+transfer offered to it by edge 4. Both reset inputs are timed only up to their
+synchronizers, with a 1.25 ns ``set_max_delay``, and carry no input delay.
 
 A reset of one domain alone leaves the other running. A ``rst_n`` reset loses
 every lookup, range and invalidation in flight, clears the streams, the staged
 translations and the core counters, and keeps the APB registers. A ``presetn``
 reset returns the APB registers to their reset values, holds ``apb_pready`` low
 so that an access waits, and leaves the core running with the control values it
-last received. The core takes the reset value of CTRL after ``presetn`` is
-released. The Interface specification lists what each unit keeps.
+last received. It also resets the core half of the snapshot handshake and the
+core's copy of the counters. The core takes the reset value of CTRL after
+``presetn`` is released. The Interface specification lists what each unit
+keeps.
 
 A counter snapshot holds the counts of the ``clk`` edge at which the core
 captured them, and a ``rst_n`` reset never changes what the APB side copies.
@@ -303,10 +306,10 @@ The supply pins are the block's M9 straps, where the chip grid lands: ten VDD
 and ten VSS straps, each 1.6 um wide, running from y = 3.23 to 129.6 um, one
 pair every 20.24 um from x = 3.16 um.
 
-The block's own static drop, counted from those pins with ideal supplies, is
-7.97 mV on VDD (1.14%) and 8.48 mV on VSS (1.21%), at the TT supply of 0.7 V
-and with 1.2 mW for each 128x64 macro and 0.6 mW for each 32x46 macro
-(estimate). The worst point is the completion buffer macro
+The block's own static drop in run 12, counted from those pins with ideal
+supplies, is 7.96 mV on VDD (1.137%) and 8.46 mV on VSS (1.209%), at the TT
+supply of 0.7 V and with 1.2 mW for each 128x64 macro and 0.6 mW for each
+32x46 macro (estimate). The worst point is the completion buffer macro
 ``u_completion.u_buffer[0]``. The specification's limit is 2.5% per rail for
 the block and the chip grid together, because the drops add. This leaves 1.36%
 (9.5 mV) on VDD and 1.29% (9.0 mV) on VSS for the chip grid up to the M9 pins.
@@ -350,7 +353,7 @@ on each side of the block.
      - Ports
    * - 0 to 6
      - ``clk``
-     - 1377 (chains 0 and 3), 1378 (the others)
+     - 1377 (chain 0), 1378 (the others)
      - ``scan_in[n]`` to ``scan_out[n]``
    * - 7
      - ``pclk``
@@ -358,9 +361,9 @@ on each side of the block.
      - ``scan_in[7]`` to ``scan_out[7]``
 
 The chains are inserted after placement, so they exist in the hand-off netlist
-and not in the RTL, where ``scan_out`` is tied low. The eight synchronizer flops
-of the two reset synchronizers and the two toggle synchronizers stay out of the
-chains.
+and not in the RTL, where ``scan_out`` is tied low. The ten synchronizer flops
+of the three reset synchronizers and the two toggle synchronizers stay out of
+the chains.
 
 Hand-off views
 ==============
@@ -409,8 +412,8 @@ check-views`` reads each view back as its user does.
 
 Read the netlist, SPEF and one mode's SDC together in OpenSTA with the kit's
 cell libraries and the macros' Liberty to time the block flat. With the SS
-libraries this gives the sign-off figures, setup +0.2 ps and hold +11.4 ps in
-func.
+libraries this gives the sign-off figures of run 12, setup +2.0 ps and hold
++11.1 ps in func.
 
 The manufacturability rules
 ===========================
@@ -456,28 +459,37 @@ Known limitations
    :widths: 40 40
 
    * - Limitation
-     - Figure (run 11)
-   * - The design is not signed off, although the sign-off command passes.
-       Clock trunk segments stay off M6 and M7
-     - 19 segments in 4 of 122 trunk nets
+     - Figure (run 12)
+   * - The design is not signed off. The sign-off command fails its record
+       check alone, whose recorded figures are still run 11's, and the model
+       check fails on the earliest output change (see below). The clock
+       trunks now keep to M6 and M7
+     - record 17 of 19 items, 0 trunk segments off M6 and M7 in 122 trunk
+       nets
    * - Setup margin at SS, func
-     - +0.2 ps
-   * - The plan holds the macro clock pins 30 to 60 ps ahead of their flops.
-       On sign-off's SPEF the clock report puts most of them too far ahead at
-       SS
-     - 16 of 20 pins 63.9 to 94.1 ps ahead at SS, 1 pin 60.7 ps ahead at FF
+     - +1.95 ps (estimate)
+   * - Hold margin at FF, func
+     - +2.1 ps (estimate)
+   * - The clock report holds each macro clock pin to its own window of
+       offsets from the flops around it. The windows were derived from run
+       11's routed slacks. Every pin is inside its window at SS and FF
+     - data way 0 has 0.9 ps of room at FF (estimate)
    * - DRC runs on sampled windows only
-     - 56 of 280 windows, 0 judged markers
+     - 56 of 280 windows, 0 judged markers, 25,012 markers of the classes
+       that stock blocks also break
    * - Timing, power and IR drop rest on the macros' typical-only views, with
        a 10% derate
      - estimates
    * - The Liberty models differ from the block's own timing (see below)
      - estimates
+   * - The Liberty models put the earliest change of an output too late
+       (see below)
+     - up to 616 ps at SS (estimate)
    * - The shift SDC leaves the flops behind clock gates untimed in OpenSTA,
-       where ``test_mode`` holds every gate's test enable at 1. With the 1,186
+       where ``test_mode`` holds every gate's test enable at 1. With the 1,001
        test-enable pins held at 0, as the flow's own shift timing does, every
        endpoint is timed
-     - 12,763 unconstrained endpoints
+     - 12,507 unconstrained endpoints
 
 Liberty model against the block
 -------------------------------
@@ -504,11 +516,11 @@ arcs do not follow the transition at an input, because the setup and hold arcs
 are single values and the clock-to-output tables depend on the load only. With
 a driver much stronger or weaker than BUFx2_ASAP7_75t_R, time the block flat.
 
-Each model, written in this way from run 11's database, was read in OpenSTA
+Each model, written in this way from run 12's database, was read in OpenSTA
 around a one-instance wrapper, with the budgets of ``tpe_func.sdc`` counted
 from the clock pins, propagated clocks, a BUFx2_ASAP7_75t_R on every input,
 5 fF on every output, and the block's derates on the wrapper but not on the
-model. The block itself was timed on the routed database of run 11 with
+model. The block itself was timed on the routed database of run 12 with
 sign-off's SPEF of the same corner and the functional constraints. Every port
 of the four interfaces was compared (418 timed ports), and ``make
 check-views`` repeats the comparison. The table gives the largest optimism
@@ -523,35 +535,35 @@ left at any port of each interface (estimates).
      - Input hold (model accepts an earlier arrival)
      - Output, latest arrival (model is earlier)
    * - lookup
-     - 5.8 / 4.4 / 3.3
-     - 3.2 / 2.1 / 1.8
-     - 0.8 / 1.0 / 2.3
-   * - prefetch and completion
      - 5.9 / 4.5 / 3.5
-     - 10.8 / 8.1 / 5.2
-     - 0.1 / 0 / 0
+     - 3.9 / 2.4 / 2.3
+     - 0 / 0 / 0
+   * - prefetch and completion
+     - 5.9 / 4.5 / 5.2
+     - 1.1 / 1.4 / 0
+     - 0 / 0 / 0
    * - invalidation
-     - 6.0 / 4.6 / 3.5
-     - 7.3 / 5.1 / 3.9
+     - 6.0 / 4.5 / 3.5
+     - 8.5 / 7.9 / 6.5
      - 0 / 0 / 0
    * - APB
-     - 6.8 / 5.0 / 4.3
-     - 1.2 / 0.8 / 0
-     - 0.5 / 1.2 / 1.8
+     - 6.0 / 4.4 / 3.5
+     - 0 / 0 / 0
+     - 0 / 0 / 0
 
 Where the figure is 0, the model is pessimistic at every port of the
 interface. Setup and hold at the inputs and the latest output arrival agree
 within 12 ps, the check's tolerance. What is left there is most likely the
 Liberty pin, which holds the wire behind a port as one capacitance, so your
 driver sees no wire resistance. The largest input figure is on
-``completion_data[89]``, whose pin a BUFx2_ASAP7_75t_R drives with a 109 ps
+``inval_req_valid``, whose pin a BUFx2_ASAP7_75t_R drives with a 190 ps
 transition at SS, against 13 ps at the median input.
 
 The models carry one clock-to-output arc for each output, written from the
 latest arrival. ``write_timing_model`` writes no early tables, and OpenSTA
 takes that arc for the earliest arrival too. The models therefore put the
-earliest change of an output up to 828, 615 and 505 ps later than the block
-makes it at SS, TT and FF (``apb_prdata[10]``). OpenSTA reads early arcs only
+earliest change of an output up to 616, 439 and 349 ps later than the block
+makes it at SS, TT and FF (``apb_prdata[14]``). OpenSTA reads early arcs only
 from a separate library (``read_liberty -min``), which the writer cannot
 produce. Never take an output's hold timing from the model. Use the earliest
 arrivals below, counted from the edge at the driver of the clock pin, or time
@@ -567,21 +579,21 @@ difference for as long as the writer gives no early arcs.
      - TT
      - FF
    * - lookup
-     - 371.0
-     - 270.6
-     - 213.0
+     - 368.2
+     - 265.2
+     - 207.0
    * - prefetch and completion
-     - 351.4
-     - 250.7
-     - 193.5
+     - 354.5
+     - 252.7
+     - 195.2
    * - invalidation
-     - 395.6
-     - 286.0
-     - 224.4
+     - 392.9
+     - 281.7
+     - 218.9
    * - APB
-     - 285.4
-     - 198.8
-     - 149.5
+     - 323.8
+     - 226.6
+     - 172.1
 
 All figures rest on the macros' typical-only views and are estimates. They hold
 for the functional mode, a BUFx2_ASAP7_75t_R on every input and 5 fF on every

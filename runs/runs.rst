@@ -161,6 +161,16 @@ estimated wire parasitics.
      - 0
      - 0 router violations, 0 judged DRC
      - 55,254 cells, 562 mm of wire
+   * - 12
+     - 25c2781
+     - sign-off
+     - func
+     - +1.95
+     - 0
+     - +2.1
+     - 0
+     - 0 router violations, 0 judged DRC
+     - 54,766 cells, 532 mm of wire
 
 Records
 =======
@@ -303,3 +313,284 @@ checks, with lock not applicable outside the project's own folder). The target
 ended with status 1, because the conformance report and the clock report fail
 as listed in ``signoff/pending``. The four-state and scan shift simulations,
 the 7 fault scripts, the Vt count and both Murphi models passed.
+
+
+Run 12, trunks clear of the straps, fixed trunk wires and the snapshot reset (25c2781)
+--------------------------------------------------------------------------------------
+
+The RTL changed in one place. The core half of the APB transfer handshake and
+the snapshot now reset from ``presetn`` through a synchronizer on ``clk``
+instead of from ``rst_n``, so that a core reset can neither change a snapshot
+while the APB side copies it nor repeat an acknowledged capture, and the
+counters clear from a registered copy of the core reset. The completion beat
+layout moved into ``tpe_pkg`` with no logic change. Synthesis gave 51,317 cells
+(8 fewer than run 11), and the core outline is now fixed at the frozen
+189.648 x 126.360 um. The route stage moved 54 of 699 trunk cells clear of the
+M5 straps (16 found no free site within 20 sites), routed the trunks alone,
+rerouted one net with three jog wires in a second session, and marked the
+trunk wires FIXED before the main pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Figure
+     - Run 11
+     - Run 12
+   * - detailed route, func setup at SS (ps)
+     - -6.5
+     - -25.8
+   * - sign-off, func setup at SS (ps)
+     - +0.2
+     - +1.95
+   * - sign-off, hold at FF (ps)
+     - +2.0
+     - +2.1
+   * - clock-trunk segments off M6/M7
+     - 19 in 4 nets
+     - 0
+   * - detailed route time, 8 threads (min)
+     - 7 + 17
+     - 5 + 4 + 21
+   * - wire (mm)
+     - 562
+     - 532
+
+The detailed route with fixed trunks lost 26 ps against the global route, on
+the clock-gate enables of stream entries 10 and 11
+(``u_streams.g_entry[11].u_high_gate.u_icg_split1/ENA`` at -25.8 ps). The ECO
+resized 11 cells (10 of them to a faster threshold) and reached +1.2 ps on its
+own estimate. Its detailed route stopped once on a pin without access point
+(DRT-1231, ``u_staging.g_sweep_mask[0].slice[28]_reg/SE``) and passed on the
+second attempt, with that pin's net rerouted.
+
+The full sign-off run gave 27 passes and failed only ``record``, because wire
+length (-5.3%) and the excepted endpoints (1,204 against 1,200) moved from run
+11's record. The ``--record`` run on the same database wrote
+``runs/signoff.csv`` anew. The five worst endpoints of each mode and corner,
+from the sign-off run's ``sta.tsv`` files (``awk`` on the ``slack`` rows):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 50 30
+
+   * - Check
+     - Slack (ps)
+     - Start
+     - End
+   * - setup func SS
+     - +2.0
+     - ``u_streams.threshold[0]_reg/QN``
+     - ``u_streams.pass_stride[6]_reg/D``
+   * - setup func SS
+     - +2.4
+     - ``u_streams.threshold[0]_reg/QN``
+     - ``u_streams.pass_stride[7]_reg/D``
+   * - setup func SS
+     - +7.5
+     - ``u_streams.g_request[0].g_slice[1].slice_q[15]_reg/QN``
+     - ``u_streams.g_entry[11].u_high_gate.u_icg_split1/ENA``
+   * - setup func SS
+     - +8.2
+     - ``u_staging.sweep_active_reg/QN``
+     - ``u_staging.u_tag[3].u_macro/we_in``
+   * - setup func SS
+     - +8.9
+     - ``u_staging.sweep_active_reg/QN``
+     - ``u_staging.u_tag[0].u_macro/we_in``
+   * - hold func SS
+     - +11.1
+     - ``u_lookup.stage3_killed_reg/QN``
+     - ``u_streams.g_entry[11].last_high_q[30]_reg/SI``
+   * - hold func SS
+     - +12.9
+     - ``u_streams.g_entry[7].ahead_q[2]_reg/QN``
+     - ``u_streams.g_entry[7].valid_q_reg/SI``
+   * - hold func SS
+     - +13.8
+     - ``u_regs.cfg_q[5]_reg/QN``
+     - ``u_streams.g_entry[10].last_low_q[6]_reg/SI``
+   * - hold func SS
+     - +14.3
+     - ``scan_in[2]``
+     - ``u_regs.g_counter[0].value[13]_reg/SI``
+   * - hold func SS
+     - +16.4
+     - ``u_regs.status_q[0]_reg/QN``
+     - ``u_streams.g_entry[12].last_low_q[8]_reg/SI``
+   * - setup func FF
+     - +279.6
+     - ``inval_req_valid``
+     - ``u_inflight.g_entry[19].kill_q[4]_reg/D``
+   * - setup func FF
+     - +279.8
+     - ``inval_req_valid``
+     - ``u_inflight.g_entry[21].kill_q[4]_reg/D``
+   * - setup func FF
+     - +280.5
+     - ``inval_req_valid``
+     - ``u_inflight.g_entry[3].kill_q[3]_reg/D``
+   * - setup func FF
+     - +280.6
+     - ``inval_req_valid``
+     - ``u_inflight.g_entry[18].kill_q[4]_reg/D``
+   * - setup func FF
+     - +280.8
+     - ``inval_req_valid``
+     - ``u_inflight.g_entry[6].kill_q[3]_reg/D``
+   * - hold func FF
+     - +2.1
+     - ``u_lookup.stage3_killed_reg/QN``
+     - ``u_streams.g_entry[11].last_high_q[30]_reg/SI``
+   * - hold func FF
+     - +3.9
+     - ``u_lookup.request_valid_reg/QN``
+     - ``u_lookup.g_queue[0].g_part[0].slice[23]_reg/SI``
+   * - hold func FF
+     - +3.9
+     - ``u_streams.g_request[3].g_slice[1].slice_q[5]_reg/QN``
+     - ``u_streams.g_entry[29].last_high_q[23]_reg/SI``
+   * - hold func FF
+     - +4.0
+     - ``u_staging.round_robin[87][0]_reg/QN``
+     - ``u_staging.round_robin[73][1]_reg/SI``
+   * - hold func FF
+     - +4.1
+     - ``u_streams.g_entry[4].key_q[4]_reg/QN``
+     - ``u_streams.g_entry[18].last_high_q[39]_reg/SI``
+   * - setup shift SS
+     - +868.3
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[2].u_gate.u_icg_split5/ENA``
+   * - setup shift SS
+     - +868.6
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[2].u_gate.u_icg_split4/ENA``
+   * - setup shift SS
+     - +869.1
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[2].u_gate.u_icg_split3/ENA``
+   * - setup shift SS
+     - +869.8
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[1].u_gate.u_icg_split2/ENA``
+   * - setup shift SS
+     - +871.4
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[3].u_gate.u_icg_split1/ENA``
+   * - hold shift SS
+     - +11.1
+     - ``u_lookup.stage3_killed_reg/QN``
+     - ``u_streams.g_entry[11].last_high_q[30]_reg/SI``
+   * - hold shift SS
+     - +13.8
+     - ``u_regs.cfg_q[5]_reg/QN``
+     - ``u_streams.g_entry[10].last_low_q[6]_reg/SI``
+   * - hold shift SS
+     - +14.3
+     - ``scan_in[2]``
+     - ``u_regs.g_counter[0].value[13]_reg/SI``
+   * - hold shift SS
+     - +16.1
+     - ``u_streams.g_entry[7].ahead_q[2]_reg/QN``
+     - ``u_streams.g_entry[7].valid_q_reg/SI``
+   * - hold shift SS
+     - +16.4
+     - ``u_regs.status_q[0]_reg/QN``
+     - ``u_streams.g_entry[12].last_low_q[8]_reg/SI``
+   * - setup shift FF
+     - +1052.5
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[2].u_gate.u_icg_split4/ENA``
+   * - setup shift FF
+     - +1052.8
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[2].u_gate.u_icg_split5/ENA``
+   * - setup shift FF
+     - +1052.9
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[2].u_gate.u_icg_split3/ENA``
+   * - setup shift FF
+     - +1054.3
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[1].u_gate.u_icg_split2/ENA``
+   * - setup shift FF
+     - +1055.5
+     - ``u_regs.snapshot_parity_reg/QN``
+     - ``u_regs.g_copy[3].u_gate.u_icg_split1/ENA``
+   * - hold shift FF
+     - +2.1
+     - ``u_lookup.stage3_killed_reg/QN``
+     - ``u_streams.g_entry[11].last_high_q[30]_reg/SI``
+   * - hold shift FF
+     - +3.9
+     - ``u_lookup.request_valid_reg/QN``
+     - ``u_lookup.g_queue[0].g_part[0].slice[23]_reg/SI``
+   * - hold shift FF
+     - +3.9
+     - ``u_streams.g_request[3].g_slice[1].slice_q[5]_reg/QN``
+     - ``u_streams.g_entry[29].last_high_q[23]_reg/SI``
+   * - hold shift FF
+     - +4.0
+     - ``u_staging.round_robin[87][0]_reg/QN``
+     - ``u_staging.round_robin[73][1]_reg/SI``
+   * - hold shift FF
+     - +4.1
+     - ``u_streams.g_entry[4].key_q[4]_reg/QN``
+     - ``u_streams.g_entry[18].last_high_q[39]_reg/SI``
+
+The func setup at SS is limited by the stride compare of the stream table: the
+path leaves ``threshold[0]`` through a buffered fan-out and 17 levels of logic
+(1.13 ns of cells and wire) into ``pass_stride``, and the next are the enables of
+the clock gates of stream entries 10 and 11 and the tag macros' write enables.
+The hold at FF and at SS is limited by scan inputs in functional mode, where
+the flop's scan input sees a short path from a neighbouring flop (the ECO
+repairs hold to 2 ps). Shift setup is limited by the snapshot tag into the APB
+copy's clock gates, 868 ps clear.
+
+On the same database the own checks gave: conformance 0 on all three rules
+(longest pin stub 0.850 um), Vt mix 12.4% SLVT, utilization 61.7% (62.2% with
+taps), clock report PASS with every macro pin inside its window, four-state
+simulation PASS on the RTL and on the final netlist (54,766 cells, 23 s), and
+scan shift PASS through all eight chains.
+
+Trials on run 11's tree, and the causes behind run 12
+-----------------------------------------------------
+
+Two scratch trials started from run 11's clock tree with the flow of run 12.
+In the first, the route stage moved 97 of 749 trunk cells clear of the M5
+supply straps before global routing (16 found no free site within 20 sites),
+routed the trunks with the pin windows widened across the straps and marked
+their wires FIXED. It ended with no router violation and one trunk segment, a
+0.152 um M5 jog of ``clknet_5_16__leaf_clk_regs`` between two M6 tracks, inside
+the pin window of the same cell's input. Rerouting that net with the jog
+blocked, in the same session as the trunk pass, rebuilt exactly the same jog
+through the new blockage, in every attempt. In a session of its own the reroute
+took 4 minutes and left no jog and no violation, so each reroute round now
+runs in a session of its own. The M5 windows now widen only for pins within
+0.1 um of a strap, since M5 is the one layer below M6 on which a trunk can
+change M6 tracks.
+
+The clock report of runs 10 and 11 extracted parasitics but never loaded them
+into the timer, and left the via resistance at zero, so it read the clock
+arrivals about 45% low (data way 0 at 75.2 ps at FF, against 133.3 ps with
+sign-off's parasitics). The 19.5 to 26.3 ps figures of run 11 come from that
+fault. With sign-off's parasitics the macro clock pins of run 11 were 34.5 to
+60.7 ps ahead of their flops at FF and 56.3 to 94.1 ps at SS, and the worst hold
+into any macro input was +9.5 ps at FF. The report now reads a SPEF for each
+corner and holds each macro pin to a window of its own, derived from run 11's
+routed slacks (plan, Clock structure).
+
+A second ECO repair session made the detailed router start over (2.8 million
+markers in run 10) because the session extracted parasitics itself before it
+routed. Only the first mode reads a SPEF that a check session extracted. Every
+later mode ran ``extract_parasitics`` in the session that then ran
+``detailed_route``; extraction orders every net's wires in memory, and the
+router then read the routed nets as broken. A forced shift repair of run 11's
+ECO database reproduced it (2,647,328 markers at iteration 0, stopped with
+8,849 broken nets). The same happened on the unrepaired routed database when it
+was extracted in the routing session, and the guides, wire types, obstructions
+and fillers of both databases matched, so none of those was the cause. The
+stage now extracts a repaired database in a session of its own. The same forced
+repair then started with 29 markers and ended with none after three
+iterations, in 12 minutes on 4 threads.
