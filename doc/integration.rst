@@ -9,9 +9,12 @@ engine. Port behaviour, payloads and registers are in the Interface
 specification, and the block's own floorplan and clocking are in the
 specification and plan.
 
-The block is 193.968 x 131.760 um. Figures below come from run 12 (a clean
-``make signoff`` of commit 25c2781) and its sign-off run unless a row says
-otherwise. Timing and IR drop rest on the macros' typical-only views, so they
+The block is 193.968 x 131.760 um. Release 1.0 is commit 136bcc1, built by run
+13. Figures below come from run 12 (a clean ``make signoff`` of commit 25c2781)
+and its sign-off run unless a row says otherwise. Run 13 rebuilt the same
+placed, routed and repaired databases, so its figures are the same, and only
+its timing models come from the newer model sessions, whose figures below were
+measured on run 12's database. Timing and IR drop rest on the macros' typical-only views, so they
 are estimates.
 
 Reset and the invalidation order
@@ -460,11 +463,10 @@ Known limitations
 
    * - Limitation
      - Figure (run 12)
-   * - The design is not signed off. The sign-off command fails its record
-       check alone, whose recorded figures are still run 11's, and the model
-       check fails on the earliest output change (see below). The clock
-       trunks now keep to M6 and M7
-     - record 17 of 19 items, 0 trunk segments off M6 and M7 in 122 trunk
+   * - The timing models carry no early clock-to-output arc, so the model
+       check fails on the earliest output change (see below). Sign-off
+       passes, with the release bars, and the clock trunks keep to M6 and M7
+     - SIGNOFF PASS in run 13, 0 trunk segments off M6 and M7 in 122 trunk
        nets
    * - Setup margin at SS, func
      - +1.95 ps (estimate)

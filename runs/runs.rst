@@ -171,6 +171,16 @@ estimated wire parasitics.
      - 0
      - 0 router violations, 0 judged DRC
      - 54,766 cells, 532 mm of wire
+   * - 13
+     - 136bcc1 (release 1.0)
+     - release
+     - func
+     - +1.95
+     - 0
+     - +2.1
+     - 0
+     - 0 router violations, 0 judged DRC
+     - 54,766 cells, 532 mm of wire
 
 Records
 =======
@@ -594,3 +604,18 @@ and fillers of both databases matched, so none of those was the cause. The
 stage now extracts a repaired database in a session of its own. The same forced
 repair then started with 29 markers and ended with none after three
 iterations, in 12 minutes on 4 threads.
+
+Run 13, release 1.0 (136bcc1)
+-----------------------------
+
+Run 13 is ``make signoff THREADS=8`` of commit 136bcc1 on a clean checkout with
+an empty build folder, then ``signoff run signoff/tpe.toml --release``. The
+flow of run 12 changed only in the timing-model sessions of the final stage,
+so every database up to the ECO was identical to run 12's (same checksums of
+the placed, clock-tree and routed databases), and the figures are run 12's.
+The sign-off run inside ``make signoff`` gave SIGNOFF PASS with 28 checks,
+``record`` included, and ``signoff run --release`` on the same build gave
+SIGNOFF PASS with the release bars met (``signoff_run13.txt``). Both read
+setup +1.95 ps at SS and hold +2.1 ps at FF. The own checks of the same target
+are listed in the README, where ``make check-views`` fails on the timing
+models' missing early arc.
