@@ -616,6 +616,11 @@ the placed, clock-tree and routed databases), and the figures are run 12's.
 The sign-off run inside ``make signoff`` gave SIGNOFF PASS with 28 checks,
 ``record`` included, and ``signoff run --release`` on the same build gave
 SIGNOFF PASS with the release bars met (``signoff_run13.txt``). Both read
-setup +1.95 ps at SS and hold +2.1 ps at FF. The own checks of the same target
-are listed in the README, where ``make check-views`` fails on the timing
-models' missing early arc.
+setup +1.95 ps at SS and hold +2.1 ps at FF. The own checks of the same target all
+passed except the timing-model part of ``make check-views``: conformance 0 on
+all three rules, Vt mix, clock report, four-state simulation of the RTL and
+the netlist, scan shift through all eight chains, 8 of 8 fault scripts, both
+Murphi models (115 s and 139 s), the abstract (515 of 515 M6 and 758 of 758 M7
+reserved tracks open) and the GDS, netlist and SDC read-back. The model check
+failed on the earliest output change only, 616.0, 439.4 and 348.8 ps at SS, TT
+and FF on ``apb_prdata[14]``, so the target ended with status 1.
