@@ -108,16 +108,17 @@ faults:
 	CHECK_THREADS=$(CHECK_THREADS) bash scripts/faults/run_all.sh
 
 # Rebuild to GDS and the hand-off views, then run the full sign-off and the own checks. Every
-# part runs even when an earlier one fails, and the target fails if any did.
+# part runs even when an earlier one fails, and the target fails if any did. The views come
+# before the faults, one of which breaks a copy of them.
 signoff: final
 	@status=0; \
 	signoff run signoff/tpe.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory faults || status=1; \
 	$(MAKE) --no-print-directory model || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
 	echo "signoff: own checks and sign-off finished with status $$status"; \
 	exit $$status
 

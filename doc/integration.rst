@@ -398,7 +398,14 @@ check-views`` reads each view back as its user does.
      - timing models at SS (0.63 V), TT (0.7 V) and FF (0.77 V), each written
        in a session with that corner alone loaded, from the functional
        constraints and the SPEF. Their arcs carry the block's derates. Read
-       one with the cell libraries of its corner
+       one with the cell libraries of its corner, for max paths
+       (``read_liberty -max``)
+   * - ``tpe_slow_early.lib``, ``tpe_typical_early.lib``,
+       ``tpe_fast_early.lib``
+     - the early models of the same corners, for min paths
+       (``read_liberty -min``). Each is its corner's model with every
+       clock-to-output table moved to the output's earliest arrival. Setup,
+       hold and clock tree arcs are the same as in the model
    * - ``tpe.spef``
      - parasitics of the routed block from OpenRCX with the kit's rule file
        and via resistance. The kit has one extraction corner, so the one file
@@ -463,9 +470,8 @@ Known limitations
 
    * - Limitation
      - Figure (run 12)
-   * - The timing models carry no early clock-to-output arc, so the model
-       check fails on the earliest output change (see below). Sign-off
-       passes, with the release bars, and the clock trunks keep to M6 and M7
+   * - Sign-off passes, with the release bars, and the clock trunks keep to
+       M6 and M7
      - SIGNOFF PASS in run 13, 0 trunk segments off M6 and M7 in 122 trunk
        nets
    * - Setup margin at SS, func
@@ -484,9 +490,9 @@ Known limitations
      - estimates
    * - The Liberty models differ from the block's own timing (see below)
      - estimates
-   * - The Liberty models put the earliest change of an output too late
-       (see below)
-     - up to 616 ps at SS (estimate)
+   * - The early models put the earliest change of an output slightly
+       late (see below)
+     - up to 6.6 ps at SS (estimate)
    * - The shift SDC leaves the flops behind clock gates untimed in OpenSTA,
        where ``test_mode`` holds every gate's test enable at 1. With the 1,001
        test-enable pins held at 0, as the flow's own shift timing does, every
@@ -518,59 +524,85 @@ arcs do not follow the transition at an input, because the setup and hold arcs
 are single values and the clock-to-output tables depend on the load only. With
 a driver much stronger or weaker than BUFx2_ASAP7_75t_R, time the block flat.
 
-Each model, written in this way from run 12's database, was read in OpenSTA
+Read each corner's two models together, for example at SS:
+
+.. code-block:: tcl
+
+   read_liberty -max tpe_slow.lib
+   read_liberty -min tpe_slow_early.lib
+
+``write_timing_model`` writes one clock-to-output arc for each output, from
+the latest arrival, and OpenSTA takes that arc for the earliest arrival too:
+read alone, a model puts the earliest change of an output up to 616, 439 and
+349 ps later than the block makes it at SS, TT and FF (``apb_prdata[14]``, run
+12). The early model holds the earliest arrivals. The model session measures
+each output's earliest arrival, rising and falling, before it annotates the
+derated delays, and its latest after writing the model, in the same way as the
+writer. Each clock-to-output table of the early model is the model's table
+moved earlier by the difference. The earliest arrivals are measured without
+the annotated delays, since the SDF holds one delay for each input-to-output
+path of a cell, so a cell's state-dependent arcs lose their least delay: on run
+13's database at SS, the falling arc B2 to Y of one AO32x1_ASAP7_75t_R read
+42.6 ps annotated against 28.8 ps from the library, and an early model built
+from annotated arrivals put ``apb_prdata[6]`` 19.3 ps late.
+
+Each corner's pair of models, written in this way from run 13's database (the
+same placed, routed and repaired database as run 12), was read in OpenSTA
 around a one-instance wrapper, with the budgets of ``tpe_func.sdc`` counted
 from the clock pins, propagated clocks, a BUFx2_ASAP7_75t_R on every input,
 5 fF on every output, and the block's derates on the wrapper but not on the
-model. The block itself was timed on the routed database of run 12 with
-sign-off's SPEF of the same corner and the functional constraints. Every port
-of the four interfaces was compared (418 timed ports), and ``make
-check-views`` repeats the comparison. The table gives the largest optimism
-left at any port of each interface (estimates).
+models. The block itself was timed on the routed database with sign-off's SPEF
+of the same corner and the functional constraints. Every port of the four
+interfaces was compared (418 timed ports), and ``make check-views`` repeats the
+comparison. The table gives the largest optimism left at any port of each
+interface (estimates).
 
 .. list-table:: Model optimism at the worst port, ps at SS / TT / FF
    :header-rows: 1
-   :widths: 22 20 20 20
+   :widths: 20 20 20 20 20
 
    * - Interface
      - Input setup (model accepts a later arrival)
      - Input hold (model accepts an earlier arrival)
      - Output, latest arrival (model is earlier)
+     - Output, earliest arrival (model is later)
    * - lookup
      - 5.9 / 4.5 / 3.5
      - 3.9 / 2.4 / 2.3
      - 0 / 0 / 0
+     - 6.6 / 4.9 / 3.6
    * - prefetch and completion
      - 5.9 / 4.5 / 5.2
      - 1.1 / 1.4 / 0
      - 0 / 0 / 0
+     - 6.6 / 4.8 / 3.6
    * - invalidation
      - 6.0 / 4.5 / 3.5
      - 8.5 / 7.9 / 6.5
      - 0 / 0 / 0
+     - 6.4 / 4.7 / 3.7
    * - APB
      - 6.0 / 4.4 / 3.5
      - 0 / 0 / 0
      - 0 / 0 / 0
+     - 6.4 / 4.5 / 3.4
 
 Where the figure is 0, the model is pessimistic at every port of the
-interface. Setup and hold at the inputs and the latest output arrival agree
-within 12 ps, the check's tolerance. What is left there is most likely the
-Liberty pin, which holds the wire behind a port as one capacitance, so your
-driver sees no wire resistance. The largest input figure is on
-``inval_req_valid``, whose pin a BUFx2_ASAP7_75t_R drives with a 190 ps
-transition at SS, against 13 ps at the median input.
+interface. Every figure is within 12 ps, the check's tolerance. What is left
+at the inputs is most likely the Liberty pin, which holds the wire behind a
+port as one capacitance, so your driver sees no wire resistance. The largest
+input figure is on ``inval_req_valid``, whose pin a BUFx2_ASAP7_75t_R drives
+with a 190 ps transition at SS, against 13 ps at the median input. The early
+output figures are nearly the same at every output of a corner (5.1 to 6.6 ps
+at SS), which points at the clock path rather than the outputs; the cause was
+not traced. The hold arcs of the inputs come from the writer's own min
+analysis on annotated delays, so the state-dependent arcs above may account
+for part of the input hold figures; this was not measured. Leave the larger
+of these figures as hold margin at the block's outputs and inputs.
 
-The models carry one clock-to-output arc for each output, written from the
-latest arrival. ``write_timing_model`` writes no early tables, and OpenSTA
-takes that arc for the earliest arrival too. The models therefore put the
-earliest change of an output up to 616, 439 and 349 ps later than the block
-makes it at SS, TT and FF (``apb_prdata[14]``). OpenSTA reads early arcs only
-from a separate library (``read_liberty -min``), which the writer cannot
-produce. Never take an output's hold timing from the model. Use the earliest
-arrivals below, counted from the edge at the driver of the clock pin, or time
-the block flat from ``tpe.v`` and ``tpe.spef``. The model check fails on this
-difference for as long as the writer gives no early arcs.
+The earliest output arrivals in the block, counted from the edge at the driver
+of the clock pin, are below; they are what the early models give within the
+figures above.
 
 .. list-table:: Earliest output arrival in the block, ps
    :header-rows: 1
@@ -599,4 +631,4 @@ difference for as long as the writer gives no early arcs.
 
 All figures rest on the macros' typical-only views and are estimates. They hold
 for the functional mode, a BUFx2_ASAP7_75t_R on every input and 5 fF on every
-output.
+output. The models were compared in the functional mode only.

@@ -209,6 +209,85 @@ proc final_derate_sdf {constraints source target} {
   close $output
 }
 
+# Arrival of every output from each clock that launches it, per output edge,
+# in ps from the clock's rising edge: the latest (max) or the earliest (min)
+proc final_output_arrivals {side} {
+  set arrivals [dict create]
+  foreach port [all_outputs] {
+    foreach clock [all_clocks] {
+      foreach edge {rise fall} {
+        set ends [find_timing_paths -rise_from $clock -${edge}_to $port -path_delay $side]
+        if {[llength $ends] > 0} {
+          set point [lindex [get_property [lindex $ends 0] points] end]
+          dict set arrivals [list [get_full_name $port] [get_full_name $clock]] $edge [get_property $point arrival]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Write the early library: the late library with each clock-to-output table
+# moved earlier by the output's latest minus its earliest arrival (cell_rise
+# by the rise figures, cell_fall by the fall ones). Every other group is
+# copied unchanged, so the setup and hold arcs, the clock tree arcs and the
+# transitions are the late library's.
+proc final_write_early_library {late early latest earliest} {
+  set shifts [dict create]
+  foreach key [lsort -unique [concat [dict keys $latest] [dict keys $earliest]]] {
+    foreach edge {rise fall} {
+      foreach {name arrivals} [list latest $latest earliest $earliest] {
+        if {![dict exists $arrivals $key $edge]} {
+          error "final: [join $key { from }] has no $name $edge arrival"
+        }
+      }
+      set shift [expr {[dict get $latest $key $edge] - [dict get $earliest $key $edge]}]
+      if {$shift < 0} {
+        error "final: [join $key { from }] changes earliest ($edge) after its latest arrival"
+      }
+      dict set shifts $key $edge $shift
+    }
+  }
+  set input [open $late]
+  set output [open $early w]
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set used [dict create]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^library \((\w+)\) \{$} $line -> name]} {
+      set line "library (${name}_early) \{"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin] || [regexp {^\s*timing\(\) \{$} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";$} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+      if {$type ni {rising_edge setup_rising hold_rising min_clock_tree_path max_clock_tree_path}} {
+        error "final: timing type $type of $pin has no early rule"
+      }
+      if {$type eq "rising_edge" && ![dict exists $shifts [list $pin $related]]} {
+        error "final: no early figure for $pin from $related"
+      }
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+    } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+        && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+      set shift [dict get $shifts [list $pin $related] [expr {$table eq "cell_rise" ? "rise" : "fall"}]]
+      set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value - $shift}]}] ,]$tail
+      dict incr used [list $pin $related]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  dict for {key value} $shifts {
+    if {![dict exists $used $key] || [dict get $used $key] != 2} {
+      error "final: the early figures of [join $key { from }] did not reach both clock-to-output tables"
+    }
+  }
+  puts "final: wrote $early, [dict size $used] clock-to-output arcs moved earlier"
+}
+
 # Write the timing model of each corner in a session of its own, from the
 # functional constraints without their driving cell, which the model would
 # otherwise count into every arc. A first session measures the transition that
@@ -252,6 +331,12 @@ foreach {corner tag} {slow SS typical TT fast FF} {
     # aside. The outputs' load comes off first, because the model adds the
     # load from its own tables.
     set_load 0 [all_outputs]
+
+    # The outputs' earliest arrivals come before the annotation: the SDF holds
+    # one delay for each input-to-output path of a cell, so that a cell's
+    # state-dependent arcs lose their least delay (run 13, SS: AO32x1 B2 to Y
+    # falling read 42.6 ps annotated against 28.8 ps from the library).
+    set earliest [final_output_arrivals min]
     write_sdf -digits 4 -no_timestamp -no_version $out/model_CORNER.sdf
     final_derate_sdf $root/constraints/tpe_func.sdc $out/model_CORNER.sdf $out/model_CORNER_derated.sdf
     read_sdf $out/model_CORNER_derated.sdf
@@ -259,6 +344,15 @@ foreach {corner tag} {slow SS typical TT fast FF} {
     file delete $out/model_CORNER.sdf $out/model_CORNER_derated.sdf
     write_timing_model -library_name ${top}_CORNER -cell_name $top $views/${top}_CORNER.lib
     puts "final: wrote $views/${top}_CORNER.lib"
+
+    # write_timing_model gives each output the latest clock-to-output arc
+    # only, and a timer takes that arc for the earliest change too. The early
+    # library, read with read_liberty -min, holds the earliest: the latest
+    # arrivals are read as the model took them (annotated delays, derates set
+    # aside), and the early tables move by latest minus earliest.
+    unset_timing_derate
+    final_write_early_library $views/${top}_CORNER.lib $views/${top}_CORNER_early.lib \
+      [final_output_arrivals max] $earliest
   }]
 }
 

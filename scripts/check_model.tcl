@@ -100,7 +100,9 @@ if {[info exists ::env(MODEL_SIDE)] && $::env(MODEL_SIDE) eq "block"} {
 if {[info exists ::env(MODEL_SIDE)] && $::env(MODEL_SIDE) eq "model"} {
   set corner $::env(MODEL_CORNER)
   read_corner_libraries [dict get $corners $corner]
-  read_liberty $views/tpe_$corner.lib
+  # The late model times max paths, the early model min paths
+  read_liberty -max $views/tpe_$corner.lib
+  read_liberty -min $views/tpe_${corner}_early.lib
   read_verilog $::env(MODEL_WRAPPER)
   link_design tpe_wrapper
   create_clock -name clk -period 1250 [get_ports clk]
@@ -176,7 +178,7 @@ proc run_session {side corner} {
 # Check the inputs
 file mkdir $work
 foreach {corner tag} $corners {
-  foreach path [list $views/tpe_$corner.lib $parasitics/$tag.spef] {
+  foreach path [list $views/tpe_$corner.lib $views/tpe_${corner}_early.lib $parasitics/$tag.spef] {
     if {![file exists $path]} {
       say "FAIL: cannot run, $path is missing"
       exit 1

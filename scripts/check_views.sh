@@ -28,7 +28,7 @@ sum() {
 for tool in sta sha256sum "$python"; do
   command -v "$tool" > /dev/null || { echo "views: FAIL $tool is not installed"; exit 1; }
 done
-for name in tpe.gds tpe.v tpe.lef tpe_slow.lib tpe_typical.lib tpe_fast.lib tpe.spef tpe_func.sdc tpe_shift.sdc rules.tcl; do
+for name in tpe.gds tpe.v tpe.lef tpe_slow.lib tpe_typical.lib tpe_fast.lib tpe_slow_early.lib tpe_typical_early.lib tpe_fast_early.lib tpe.spef tpe_func.sdc tpe_shift.sdc rules.tcl; do
   [ -f "$views/$name" ] || { echo "views: FAIL cannot run, $views/$name is missing"; exit 1; }
 done
 rm -rf "$work"
@@ -118,6 +118,46 @@ for corner in slow typical fast; do
   previous=$delay
 done
 [ -n "$previous" ] && pass "Liberty: clock-to-output falls from slow to typical to fast"
+
+# Check that each early model is its corner's model with earlier clock-to-output tables
+early_failures=$failures
+for corner in slow typical fast; do
+  late=$views/tpe_$corner.lib
+  early=$views/tpe_${corner}_early.lib
+  verdict=$(awk '
+    FNR == 1 { file++; arc = 0; table = "" }
+    /^ *timing\(\) \{/ { arc = 0 }
+    /timing_type : rising_edge/ { arc = 1 }
+    /^ *[a-z_]+\(.*\) \{/ { table = $1; sub(/\(.*/, "", table) }
+    { line[file, FNR] = $0; lines[file] = FNR }
+    arc && (table == "cell_rise" || table == "cell_fall") && /^ *values\(/ { moved[file, FNR] = 1 }
+    END {
+      if (file != 2) { print "FAIL cannot read both models"; exit }
+      if (lines[1] != lines[2]) { print "FAIL line counts " lines[1] " and " lines[2]; exit }
+      if (line[2, 1] !~ /^library \(tpe_[a-z]+_early\) \{$/) { print "FAIL first line " line[2, 1]; exit }
+      for (i = 2; i <= lines[1]; i++) {
+        a = line[1, i]; b = line[2, i]
+        if (!((1, i) in moved)) {
+          if (a != b) { print "FAIL line " i " differs outside a clock-to-output table"; exit }
+          continue
+        }
+        tables++
+        gsub(/[^0-9.,-]/, "", a); gsub(/[^0-9.,-]/, "", b)
+        n = split(a, x, ","); m = split(b, y, ",")
+        if (n != m || n == 0) { print "FAIL line " i " has " n " and " m " values"; exit }
+        for (k = 1; k <= n; k++) {
+          if (y[k] + 0 > x[k] + 0) { print "FAIL line " i " is later in the early model"; exit }
+        }
+      }
+      if (tables == 0) { print "FAIL no clock-to-output table"; exit }
+      print "PASS " tables
+    }' "$late" "$early" 2>&1)
+  case $verdict in
+    "PASS "*) echo "views: tpe_${corner}_early.lib: ${verdict#PASS } clock-to-output tables no later, every other line equal to tpe_$corner.lib" ;;
+    *) fail "Liberty: tpe_${corner}_early.lib against tpe_$corner.lib: ${verdict:-no verdict}" ;;
+  esac
+done
+[ "$failures" -eq "$early_failures" ] && pass "Liberty: the early models keep the models' arcs and move only clock-to-output earlier"
 
 # Check that each mode's constraints stand alone
 for mode in func shift; do

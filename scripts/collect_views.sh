@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 final=${FINAL:-$build/final/views}
 views=${VIEWS:-$build/views}
-names=(tpe.gds tpe.v tpe.lef tpe_slow.lib tpe_typical.lib tpe_fast.lib tpe.spef tpe_func.sdc tpe_shift.sdc)
+names=(tpe.gds tpe.v tpe.lef tpe_slow.lib tpe_typical.lib tpe_fast.lib tpe_slow_early.lib tpe_typical_early.lib tpe_fast_early.lib tpe.spef tpe_func.sdc tpe_shift.sdc)
 
 for name in "${names[@]}"; do
   [ -f "$final/$name" ] || { echo "views: FAIL $final/$name is missing"; exit 1; }
