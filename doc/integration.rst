@@ -9,13 +9,13 @@ engine. Port behaviour, payloads and registers are in the Interface
 specification, and the block's own floorplan and clocking are in the
 specification and plan.
 
-The block is 193.968 x 131.760 um. Release 1.0 is commit 136bcc1, built by run
-13. Figures below come from run 12 (a clean ``make signoff`` of commit 25c2781)
-and its sign-off run unless a row says otherwise. Run 13 rebuilt the same
-placed, routed and repaired databases, so its figures are the same, and only
-its timing models come from the newer model sessions, whose figures below were
-measured on run 12's database. Timing and IR drop rest on the macros' typical-only views, so they
-are estimates.
+The block is 193.968 x 131.760 um. The ``MANIFEST`` of the views folder names
+the commit that built the views, and the README names the release commit and
+its run. Figures below come from run 12 (a clean ``make signoff`` of commit
+25c2781) and its sign-off run unless a row says otherwise. Run 13 rebuilt the
+same placed, routed and repaired databases. The model figures come from the
+model sessions of the release commit, run on run 13's database. Timing and IR
+drop rest on the macros' typical-only views, so they are estimates.
 
 Reset and the invalidation order
 ================================
