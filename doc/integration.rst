@@ -12,9 +12,9 @@ specification and plan.
 The block is 193.968 x 131.760 um. The ``MANIFEST`` of the views folder names
 the commit that built the views, and the README names the release commit and
 its run. Figures below come from run 12 (a clean ``make signoff`` of commit
-25c2781) and its sign-off run unless a row says otherwise. Run 13 rebuilt the
-same placed, routed and repaired databases. The model figures come from the
-model sessions of the release commit, run on run 13's database. Timing and IR
+25c2781) and its sign-off run unless a row says otherwise. Runs 13 and 14
+rebuilt the same placed, routed and repaired databases; run 14 is the release
+build. The model figures come from run 14. Timing and IR
 drop rest on the macros' typical-only views, so they are estimates.
 
 Reset and the invalidation order
@@ -472,7 +472,7 @@ Known limitations
      - Figure (run 12)
    * - Sign-off passes, with the release bars, and the clock trunks keep to
        M6 and M7
-     - SIGNOFF PASS in run 13, 0 trunk segments off M6 and M7 in 122 trunk
+     - SIGNOFF PASS in run 14, 0 trunk segments off M6 and M7 in 122 trunk
        nets
    * - Setup margin at SS, func
      - +1.95 ps (estimate)
@@ -546,8 +546,8 @@ path of a cell, so a cell's state-dependent arcs lose their least delay: on run
 42.6 ps annotated against 28.8 ps from the library, and an early model built
 from annotated arrivals put ``apb_prdata[6]`` 19.3 ps late.
 
-Each corner's pair of models, written in this way from run 13's database (the
-same placed, routed and repaired database as run 12), was read in OpenSTA
+Each corner's pair of models, written in this way by run 14 (the same placed,
+routed and repaired database as run 12), was read in OpenSTA
 around a one-instance wrapper, with the budgets of ``tpe_func.sdc`` counted
 from the clock pins, propagated clocks, a BUFx2_ASAP7_75t_R on every input,
 5 fF on every output, and the block's derates on the wrapper but not on the
@@ -594,8 +594,12 @@ port as one capacitance, so your driver sees no wire resistance. The largest
 input figure is on ``inval_req_valid``, whose pin a BUFx2_ASAP7_75t_R drives
 with a 190 ps transition at SS, against 13 ps at the median input. The early
 output figures are nearly the same at every output of a corner (5.1 to 6.6 ps
-at SS), which points at the clock path rather than the outputs; the cause was
-not traced. The hold arcs of the inputs come from the writer's own min
+at SS). On the one path read in full (``apb_prdata[6]`` falling, SS, run 13's
+database), the model session's clock tree path from ``pclk`` to the output of
+its first buffer took 38.4 ps, with 4.1 ps of wire and a 129 ps transition at
+the buffer's input, where the block behind a BUFx2_ASAP7_75t_R took 32.6 ps
+with a 108 ps transition: the same single-capacitance pin, on the clock side.
+The other outputs were not traced. The hold arcs of the inputs come from the writer's own min
 analysis on annotated delays, so the state-dependent arcs above may account
 for part of the input hold figures; this was not measured. Leave the larger
 of these figures as hold margin at the block's outputs and inputs.

@@ -181,6 +181,16 @@ estimated wire parasitics.
      - 0
      - 0 router violations, 0 judged DRC
      - 54,766 cells, 532 mm of wire
+   * - 14
+     - c040102 (release 1.0)
+     - release
+     - func
+     - +1.95
+     - 0
+     - +2.1
+     - 0
+     - 0 router violations, 0 judged DRC
+     - 54,766 cells, 532 mm of wire
 
 Records
 =======
@@ -624,3 +634,42 @@ Murphi models (115 s and 139 s), the abstract (515 of 515 M6 and 758 of 758 M7
 reserved tracks open) and the GDS, netlist and SDC read-back. The model check
 failed on the earliest output change only, 616.0, 439.4 and 348.8 ps at SS, TT
 and FF on ``apb_prdata[14]``, so the target ended with status 1.
+
+Run 14, release 1.0 with the early timing models (c040102)
+----------------------------------------------------------
+
+Run 14 is ``make signoff THREADS=8`` of commit c040102 on a clean checkout
+with an empty build folder, beside the project's other folders so that
+sign-off compared the locked limits (lock PASS, 2 of 2 items; run 13's
+checkout stood elsewhere, so its lock check was not applicable and compared
+nothing), then ``signoff run signoff/tpe.toml --release -j 8``. The flow
+changed from run 13 only in the final stage's model sessions, which now also
+write an early model for each corner. The placed, clock-tree, routed and ECO
+databases were byte-identical to run 13's, and so to run 12's, so the timing,
+route, DRC, IR and power figures are theirs.
+
+The sign-off run inside ``make signoff`` gave SIGNOFF PASS with 29 checks,
+``lock`` and ``record`` included; ``signoff run --release`` gave SIGNOFF PASS
+with the release bars met (``release`` true in its report;
+``signoff_run14.txt``). Setup +1.95 ps at SS and hold +2.1 ps at FF. Every own
+check passed and ``make signoff`` ended with status 0: conformance 0 on all
+three rules (122 trunk nets, 0 segments off M6 and M7), Vt mix 12.4% SLVT,
+clock report PASS, four-state simulation PASS on the RTL and the netlist, scan
+shift PASS through all eight chains, 9 of 9 fault scripts, both Murphi models
+(106 s and 136 s), and ``make check-views``: GDS and netlist identical to what
+sign-off judged, abstract PASS (515 of 515 M6 and 758 of 758 M7 reserved
+tracks open), SDC read-back, the early models differing from the models only
+by earlier clock-to-output tables, and the model check PASS.
+
+Model check (run 14, estimates): the models with their early models are
+within 12 ps of the block at every one of the 418 timed ports. Largest
+optimism at SS, TT and FF: input setup 6.0, 4.5 and 5.2 ps; input hold 8.5,
+7.9 and 6.5 ps (``inval_req_valid``); output latest arrival 0; output earliest
+arrival 6.6, 4.9 and 3.7 ps. Before the early models the earliest arrival was
+616.0, 439.4 and 348.8 ps off (run 13). A first early model built from the
+arrivals on annotated delays put ``apb_prdata[6]`` 19.3 ps late at SS: the
+SDF holds one delay per input-to-output path of a cell, so a cell's
+state-dependent arcs lose their least delay (AO32x1 B2 to Y falling, 42.6 ps
+annotated against 28.8 ps from the library). The earliest arrivals are now
+measured before the annotation.
+

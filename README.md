@@ -9,78 +9,81 @@ ASAP7 at 800 MHz (SS, 0.63 V, 100 C) with about 50,000 cells and 18 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-Routed layout, run 13 (release 1.0, commit 136bcc1), cells only: the sixteen tag and data
+Routed layout, run 14 (release 1.0, commit c040102), cells only: the sixteen tag and data
 ways stand in four columns at the north edge, the completion buffer pair to
 their east. Colours show the units: stream table red, staging green, tracker
 cyan, issue queue yellow, lookup blue, APB dark grey, unnamed logic light grey.
 
 ## Release 1.0
 
-Release 1.0 is commit 136bcc1. Run 13 is one `make signoff` of that commit on a
+Release 1.0 is commit c040102. Run 14 is one `make signoff` of that commit on a
 clean checkout with an empty build folder, followed by `signoff run
-signoff/tpe.toml --release`, which gave SIGNOFF PASS with the release bars
-met. It rebuilt every stage to the same databases as run 12, the same flow on
-the same netlist, so its figures are run 12's. Exit criteria 1 (sign-off at SS
-and FF with the rules applied), 2 (conformance at zero on all three rules) and
-3 (sustained throughput, staged hit within 6 cycles) hold on that build.
-Criterion 4 holds with one limitation: the GDS, netlist, LEF, constraints and
-rules script are handed over and read back clean, but the Liberty timing models
-carry no early clock-to-output arc (see Status).
+signoff/tpe.toml --release`, which gave SIGNOFF PASS with the release bars met
+and nothing pending. `make signoff` itself ended with status 0: sign-off
+passed 29 checks, the locked limits compared included, and every own check and
+view check passed. Run 14 rebuilt every stage to the same databases as runs 12
+and 13, the same flow on the same netlist, so its timing, route and power
+figures are theirs. All four exit criteria hold on that build: 1 (sign-off at
+SS and FF with the rules applied), 2 (conformance at zero on all three rules),
+3 (sustained throughput, staged hit within 6 cycles) and 4 (the GDS, netlist,
+LEF, Liberty models with their early models, SPEF, constraints and rules
+script are handed over and read back clean).
+
+An earlier release candidate, commit 136bcc1 (run 13), passed sign-off but
+left the timing models without an early clock-to-output arc; its checkout
+stood outside the project folder, so its sign-off run compared no locked
+limits.
 
 ## Targets and results
 
-Figures come from run 13 (release 1.0, commit 136bcc1) and its full sign-off
+Figures come from run 14 (release 1.0, commit c040102) and its full sign-off
 run, unless the row names another run. Timing, power and IR drop rest on the
 macros' typical-only views and are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, func, SS | 1.25 ns, 35 ps uncertainty | setup +1.95 ps, TNS 0, extracted | run 13, sign-off |
-| Hold, func and shift | met at SS and FF, 8 ps uncertainty | +11.1 ps at SS, +2.1 ps at FF | run 13, sign-off |
-| Scan shift, SS | 5 ns | setup +868.3 ps | run 13, sign-off |
-| Electrical (slew, capacitance, fanout, port buffers) | the kit's limits | pass | run 13, sign-off |
-| DRC, LVS | kit deck | 0 judged DRC markers on the 56 sampled windows; LVS clean | run 13, sign-off |
-| Detailed route | no violations | 0 router violations, 0 opens, 0 shorts, 532 mm of wire | run 13 |
-| Static IR drop | 2.5% per rail | VDD 1.14%, VSS 1.21% (estimate) | run 13, sign-off |
-| Power at TT, workload | recorded | 80.7 mW, of which macros 65.9 mW (estimate) | run 13, sign-off |
-| Conformance: padding | 0 violations | 0 | run 13, `make reports` |
-| Conformance: reserved tracks | 0 violations | 0 | run 13, `make reports` |
-| Conformance: clock trunks on M6/M7 | 0 violations | 0 segments in 122 trunk nets, longest pin stub 0.85 um | run 13, `make reports` |
-| Macro clock arrivals | each pin inside its own window (plan, Clock structure) | 40 of 40 pin rows inside, least room 0.9 ps (data way 0 at FF) | run 13, `make reports` |
-| SLVT share | at most 35% | 12.4% of 54,766 cells | run 13, `make reports` |
-| Cells | about 50,000 | 51,317 after synthesis (`STREAMS` = 32), 54,766 routed | run 13 |
+| Core clock, func, SS | 1.25 ns, 35 ps uncertainty | setup +1.95 ps, TNS 0, extracted | run 14, sign-off |
+| Hold, func and shift | met at SS and FF, 8 ps uncertainty | +11.1 ps at SS, +2.1 ps at FF | run 14, sign-off |
+| Scan shift, SS | 5 ns | setup +868.3 ps | run 14, sign-off |
+| Electrical (slew, capacitance, fanout, port buffers) | the kit's limits | pass | run 14, sign-off |
+| DRC, LVS | kit deck | 0 judged DRC markers on the 56 sampled windows; LVS clean | run 14, sign-off |
+| Detailed route | no violations | 0 router violations, 0 opens, 0 shorts, 532 mm of wire | run 14 |
+| Static IR drop | 2.5% per rail | VDD 1.14%, VSS 1.21% (estimate) | run 14, sign-off |
+| Power at TT, workload | recorded | 80.7 mW, of which macros 65.9 mW (estimate) | run 14, sign-off |
+| Conformance: padding | 0 violations | 0 | run 14, `make reports` |
+| Conformance: reserved tracks | 0 violations | 0 | run 14, `make reports` |
+| Conformance: clock trunks on M6/M7 | 0 violations | 0 segments in 122 trunk nets, longest pin stub 0.85 um | run 14, `make reports` |
+| Macro clock arrivals | each pin inside its own window (plan, Clock structure) | 40 of 40 pin rows inside, least room 0.9 ps (data way 0 at FF) | run 14, `make reports` |
+| SLVT share | at most 35% | 12.4% of 54,766 cells | run 14, `make reports` |
+| Cells | about 50,000 | 51,317 after synthesis (`STREAMS` = 32), 54,766 routed | run 14 |
 | Macros | 18 | 16 fakeram7_128x64, 2 fakeregfile_32x46 | |
-| Outline | fixed at RTL freeze, die area 25,550 to 25,565 um2 | die 193.968 x 131.760 um (25,557 um2), core 189.648 x 126.360 um (1.501:1) at 55.9%; 61.7% routed | run 13 |
-| Stream updates per 1000 cycles | at least 1000 | 1000 | run 13, bench workload |
-| Prefetches per 1000 cycles | at least 500 | 500 | run 13, bench workload |
-| Lookups per 1000 free cycles | at least 1000 | 1000 | run 13, bench workload |
-| Staged hit latency | at most 6 cycles | 5 | run 13, bench workload |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 13, sign-off |
-| Coverage | 90% of lines and branches | 100% (800 lines, 265 branches) | run 13, sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars met | run 13 |
+| Outline | fixed at RTL freeze, die area 25,550 to 25,565 um2 | die 193.968 x 131.760 um (25,557 um2), core 189.648 x 126.360 um (1.501:1) at 55.9%; 61.7% routed | run 14 |
+| Stream updates per 1000 cycles | at least 1000 | 1000 | run 14, bench workload |
+| Prefetches per 1000 cycles | at least 500 | 500 | run 14, bench workload |
+| Lookups per 1000 free cycles | at least 1000 | 1000 | run 14, bench workload |
+| Staged hit latency | at most 6 cycles | 5 | run 14, bench workload |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 14, sign-off |
+| Coverage | 90% of lines and branches | 100% (800 lines, 265 branches) | run 14, sign-off |
+| Timing models against the block | within the model check's 12 ps | largest optimism 8.5 ps (input hold, SS); outputs' earliest arrival within 6.6 ps (estimate) | run 14, `make check-views` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars met, nothing pending | run 14 |
 
 ## Status
 
 Closed: the specification and interface, the Murphi models, the reference
 model and the bench, the RTL at full size, constraints for both modes, the flow
-from synthesis to GDS, and the hand-off views (`make views`). On run 13's final
-database the full `signoff` run passes every check that applies: setup and hold
-in both modes at SS, TT and FF, electrical, routing, DRC on the sampled
-windows, LVS, IR drop, power, crossings, equivalence, gate-level simulation,
-bench, coverage, mutants and the record of `runs/signoff.csv`, which the
-`--record` run on run 12's identical database wrote. The conformance report is
-at zero on all three rules, and the clock report, the Vt count, the scan shift
-simulation through all eight chains, the four-state simulation of the RTL and
-of the final netlist, the fault scripts and both Murphi models pass. The block
-is signed off.
+from synthesis to GDS, and the hand-off views (`make views`). On run 14's final
+database the full `signoff` run passes every check that applies: the locked
+limits, setup and hold in both modes at SS, TT and FF, electrical, routing, DRC
+on the sampled windows, LVS, IR drop, power, crossings, equivalence, gate-level
+simulation, bench, coverage, mutants and the record of `runs/signoff.csv`. The
+conformance report is at zero on all three rules, and the clock report, the Vt
+count, the scan shift simulation through all eight chains, the four-state
+simulation of the RTL and of the final netlist, the nine fault scripts, both
+Murphi models and the view checks pass, the timing models' comparison with the
+block's own timing included. `signoff/pending` is empty. The block is signed
+off.
 
-Open, and listed in `signoff/pending` as the project's own row `views`: the
-Liberty timing models carry only the latest clock-to-output arc, which OpenSTA
-also takes as the earliest, so `make check-views` fails on each output's
-earliest change (up to 616 ps earlier than the model says at SS). Every other
-model figure agrees with the block's own timing within 12 ps, and the GDS,
-netlist, abstract and SDC checks pass. The integration notes give the earliest
-output arrivals that chip hold must use instead.
+Open: nothing. The weaknesses below are known and not fixed.
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The
 kit has no antenna rules, so the sign-off's antenna check has nothing to judge.
@@ -97,7 +100,7 @@ These were found by reasoning, probes or tests, and are not fixed.
 - The macro clock windows were derived from run 11's routed slacks, so the
   clock report passes run 11 by construction and judges later trees against
   them. It fails a pin that sits inside its window while a slack of its macro
-  falls under 5 ps. Data way 0 has 0.9 ps of room at FF in run 13.
+  falls under 5 ps. Data way 0 has 0.9 ps of room at FF in run 14.
 - Mutant survivors. 12 (the CTRL request synchronizer's first stage has no
   reset) and 97 (`u_regs.start` no longer waits for the transfer in flight)
   only move CTRL and snapshot transfers by a cycle within the specification's
@@ -116,13 +119,18 @@ These were found by reasoning, probes or tests, and are not fixed.
   indirectly.
 - `inval_cpl_valid` depends on the lookup unit's held-response flop through
   logic that crosses the block.
-- The DRC deck runs on 56 of the die's 280 windows. 25,012 markers (run 13) in
+- The DRC deck runs on 56 of the die's 280 windows. 25,012 markers (run 14) in
   rules that stock blocks break too are not judged.
-- The Liberty models carry only the latest clock-to-output arc, which OpenSTA
-  also takes as the earliest, so an output's earliest change comes up to
-  616 ps earlier than the model says at SS (`make check-views` fails on it).
-  Chip hold at the outputs must use the earliest arrivals given in the
-  integration notes.
+- The timing models are only as early as the block within the model check's
+  tolerance: an output's earliest change comes up to 6.6 ps earlier than the
+  early models say at SS, and an input may arrive up to 8.5 ps earlier than
+  the models' hold arcs accept (`inval_req_valid`), run 14. The output figure
+  is nearly the same at every output; on the one path read, it came from the
+  wire and transition behind the `pclk` pin, which a Liberty pin holds as one
+  capacitance. The input hold arcs come from write_timing_model's own min
+  analysis on annotated delays, which lose the least delay of state-dependent
+  cell arcs; how much of the 8.5 ps that accounts for was not measured. The
+  models were compared in func mode only.
 - The four-state simulation uses the behavioural macro models, in which an
   unknown chip or write enable skips the access instead of making the read
   data or the memory unknown.
@@ -147,8 +155,8 @@ broken copies. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one flow stage each, rerun only when its inputs' content changed |
 | `make global-route` | global routing alone, to judge congestion and timing |
-| `make views` | the hand-off folder `build/views`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, both SDC files, the rules script and the integration notes, with a `MANIFEST` of sizes, checksums and the commit |
-| `make check-views` | reads the views back: GDS and netlist against what sign-off judged, the abstract's pins and open reserved tracks, the SDC against netlist and SPEF, and the Liberty models against the block's own timing |
+| `make views` | the hand-off folder `build/views`: GDS, netlist, LEF, Liberty models at SS, TT and FF with their early models for min paths, SPEF, both SDC files, the rules script and the integration notes, with a `MANIFEST` of sizes, checksums and the commit |
+| `make check-views` | reads the views back: GDS and netlist against what sign-off judged, the abstract's pins and open reserved tracks, the SDC against netlist and SPEF, the early models against the models, and the Liberty models against the block's own timing |
 | `make signoff` | the flow to GDS, the full `signoff` run, every own check and the view checks (about 100 minutes on 8 threads) |
 | `make reports`, `xcheck`, `scan-sim`, `faults` | own checks: rules conformance, Vt mix, clock report, four-state simulation of the RTL and the final netlist, scan shift, and their fault scripts |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
