@@ -6,7 +6,13 @@ Before design work the plan was reviewed by readers who had no part in it and
 who worked from the requirements and the plan alone. They traced concrete cases
 through it and reported only faults that they could show. Rows R1 to R11 come
 from that review and rows S1 to S4 from the same review of the later changes.
-Rows M1 and M2 come from model checking of the invalidation protocol. Each row
+Rows M1 and M2 come from model checking of the invalidation protocol. Rows C1
+to C3 are the reset-domain crossings that the reset-domain check listed in
+release 1.0's netlist, and rows C4 to C7 come from one reviewer who had no part
+in the fix. The reviewer read the requirements, the plan, the Interface
+specification, the proposed fix and its first patch before the ECO was built,
+and worked cases through them in small simulations of the reset logic, with late
+flop outputs deposited by hand. C4 and C6 changed the patch. Each row
 gives the failing case, its severity, the fix, and the test or run that covers
 it. A check that has not run yet is marked planned. You select a bench run with
 its ``+test=`` argument.
@@ -178,6 +184,84 @@ its ``+test=`` argument.
      - The Interface specification forbids holding ``lookup_rsp_ready`` low
        for a completion
      - the message model
+   * - C1
+     - ``presetn`` asserts in the cycle in which the core captures a CTRL
+       transfer. ``u_handshake_reset`` and the request synchronizer clear at
+       once, and ``send_ctrl`` is reset at the next ``pclk`` edge, so each bit
+       of ``cfg_q`` can take its old or new value or resolve late, and units
+       read a mixture until the next transfer
+     - high
+     - ``u_handshake_reset`` asserts at an edge of ``clk`` (two-stage
+       synchronizer without asynchronous clear), and ``send_ctrl`` and
+       ``send_snapshot`` hold their values through the APB reset
+     - the reset-domain check (release 1.0 fails, the ECO passes with the
+       ``send_ctrl`` entry allowed). A mixture cannot occur in zero-delay
+       simulation, so no bench run can fail on it. Bench run
+       ``+test=reset_crossing`` (case ctrl_reset) checks that the copy changes
+       from old to new once while ``presetn`` is placed at every edge from 10
+       before to 14 after the capture. Release 1.0 passes it too
+   * - C2
+     - ``rst_n`` asserts just before a ``clk`` edge. ``counter_reset_n`` is one
+       flop sampling the core reset, and a late value reaches the counters'
+       clear and clock gates at the next edge, so a snapshot can copy a
+       half-cleared counter
+     - high
+     - The counter clear passes ``u_counter_reset``, a two-stage synchronizer,
+       before ``counter_reset_n``
+     - the reset-domain check. Bench run ``+test=reset_crossing`` (case
+       copy_reset) places ``rst_n`` so that the copy falls from 8 edges before
+       to 12 after it and checks that every word keeps the counts of one edge
+       up to edge 4 and reads 0 from edge 5. It fails on a copy whose clear
+       comes one edge early, but release 1.0 passes it, since its events and
+       clear are both two edges earlier
+   * - C3
+     - ``rst_n`` asserts in a cycle with a counted handshake or with a change
+       of STATUS. ``event_q`` and ``status_q`` sample logic that the reset
+       changes between edges, and a late bit reaches a counter's clock gate or
+       the snapshot at the next edge
+     - medium
+     - Each event and status bit passes a ``tpe_sync`` before the counter or
+       the snapshot
+     - the reset-domain check, as C2
+   * - C4
+     - A ``presetn`` pulse shorter than one ``pclk`` period, 0.5 ns before a
+       ``pclk`` edge. The core half of the handshake leaves its reset before
+       the APB side's second reset edge, at which ``start`` can glitch and
+       ``send_ctrl`` load a mixture of old and reset bits of ``ctrl_q``, and
+       the core then captures it (0x07 for 32 cycles after software wrote
+       0x00)
+     - medium
+     - ``u_handshake_reset`` takes the APB side's synchronized reset instead of
+       the port, so the core half stays in reset until the APB side has left
+       its own
+     - the reviewer's simulation of the reset logic with late values
+       deposited. It cannot fail in zero-delay simulation of the whole block,
+       and the reset-domain check's allowed entry rests on this ordering
+   * - C5
+     - The event and status synchronizers are new unscanned flops between
+       scanned logic, and a full rebuild from the patched RTL would chain them,
+       since the flow's scan script names synchronizers by the reset
+       synchronizers' pattern
+     - medium
+     - Not changed. They are synchronizer stages and stay out of the chains by
+       the plan's rule, and the ECO leaves the released chains as they are. A
+       full rebuild from the patched RTL must first extend the flow's pattern
+     - scan shift simulation of the ECO's netlist through every chain
+   * - C6
+     - ``rst_n`` releases. ``status_q`` clears from ``counter_reset_n``, which
+       releases two edges after the events do, so a snapshot at the seventh or
+       eighth edge after release holds live counts but STATUS 0
+     - low
+     - ``status_q`` has no clear of its own, since the units it reports are
+       cleared by the core reset
+     - the reviewer's simulation. No bench run checks STATUS at release
+   * - C7
+     - The specification counted edges from the port, but each reset may take
+       up to one ``clk`` period to reach its first flop, which shifts every edge
+       number as a setup-window assertion does
+     - low
+     - The Interface specification says so under Resets
+     - text only
 
 The review also corrected the outline arithmetic. At 180 x 120 um the
 utilization is 57.8%, and 56% gives about 183 x 122 um. The first synthesis

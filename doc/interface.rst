@@ -729,6 +729,62 @@ beat is dropped because no range is in flight, and an invalidation runs its
 full sweep. An APB access that waited through a ``presetn`` reset completes in
 the first ``pclk`` cycle after release, against the reset values.
 
+The core half of the APB handshake takes the APB side's synchronized reset
+through a synchronizer on ``clk``, so it stays in reset until two ``clk``
+edges after the APB side leaves its own, however short the pulse on
+``presetn``. ``clk`` must run meanwhile.
+
+Resets that cross a transfer
+----------------------------
+
+Either reset can assert in the middle of a CTRL transfer or of the core's
+snapshot copy, which sit between the two domains. The table gives what each
+reset alone then leaves in the core's copy of CTRL and in the snapshot. Edges
+are rising edges of ``clk``, and edge 1 is the first one after the port falls.
+The path from each reset port to its first flop may take up to one ``clk``
+period, and a reset that reaches that flop within its setup time may count
+from the next edge, so each edge number below can be one later, but never
+earlier.
+Values are never a mixture of two edges or of old and new bits, except where
+the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset alone
+     - Core copy of CTRL, reset during a CTRL transfer
+     - Snapshot, reset around the core's copy
+   * - ``rst_n``
+     - The copy holds the reset value of CTRL from edge 2. At edge 1 it is
+       undefined, while every unit that reads it is held in reset. The
+       transfer completes on the APB side, and the first transfer after
+       release brings CTRL again
+     - A copy taken at edges 1 to 4 holds every counter as it stood at the
+       edge before the copy, with no count cleared. A copy at edge 5 holds
+       either those counts or 0 in every counter. A copy from edge 6 until
+       release reads 0 in every counter. STATUS[6:1] follows the same edges,
+       except that at edge 5 each bit reads its value from before the reset
+       or 0, since the units that it reports are themselves being reset
+   * - ``presetn``
+     - A transfer that the core takes at edge 1 or 2 is taken whole, so the
+       copy holds the whole old or the whole new value. From edge 3 the
+       core takes no transfer. The first transfer after release brings the
+       reset value of CTRL
+     - A copy that the core takes at edge 1 or 2 is taken whole, and the core
+       takes none from edge 3. The APB side is reset and reads 0 in every
+       counter and in STATUS[6:1] until the first snapshot after release
+
+With both resets asserted, each part follows the reset that clears it, and the
+core's copy of CTRL holds the reset value from edge 2 of ``rst_n``. The
+counters clear at the fourth edge after ``rst_n`` asserts because their clear
+and their events each pass a two-stage synchronizer and one register. For the
+same reason an event counts three edges after its handshake, and counting
+resumes with the first event after release, so no event is lost or counted
+twice. Release 1.0 cleared the counters at edge 2, copied them without the
+synchronizers and could leave the core's copy of CTRL a mixture of old and new
+bits when ``presetn`` asserted in the capture cycle.
+
 Registers
 =========
 
@@ -869,11 +925,9 @@ is asserted. ``rst_n`` clears the counters and the core copy of CTRL, but not
 the handshake, so a snapshot requested before or during a core reset completes
 in the usual time. The eight counter registers and STATUS[6:1] then read the
 values of exactly one ``clk`` edge, the one at which the core took the copy.
-A copy taken at one of the first two ``clk`` edges after ``rst_n`` is asserted
-holds the counts and status from before the reset. A copy taken later in the
-reset reads 0 in every counter and in STATUS[6:1], and a copy taken after
-release holds the counts since release. A core reset after the copy does not
-change what the APB side reads.
+Which values a copy holds when ``rst_n`` asserts near it is given under Resets.
+A copy taken after release holds the counts since release. A core reset after
+the copy does not change what the APB side reads.
 
 What the block needs from its neighbours
 ========================================

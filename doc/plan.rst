@@ -361,8 +361,15 @@ The core half of that handshake and the snapshot belong to the APB side. They
 reset from ``presetn`` through a third synchronizer on ``clk``
 (``u_handshake_reset``), never from ``rst_n``, so a core reset cannot change a
 snapshot while the APB side copies it or repeat a capture that was already
-acknowledged. The counters clear from a registered copy of the core reset, so a
-capture sees each counter either before or after its clear.
+acknowledged. That synchronizer takes the APB side's synchronized reset and
+asserts as well as releases at an edge of ``clk``, so the capture of CTRL never
+sees ``presetn`` between edges and the core half stays in reset until the APB
+side has left its own. The APB side holds the values it sends through its
+reset. The counters clear
+from a synchronized copy of the core reset (``u_counter_reset``), and each
+event and status bit passes a ``tpe_sync`` before it reaches a counter or the
+snapshot, so a capture sees each counter whole, either before or after its
+clear. Release 1.0 lacked these, and the reset-domain ECO added them.
 
 Each reset port is asserted asynchronously and released by a two-stage reset
 synchronizer on its own clock. Everything behind it resets synchronously,
@@ -659,7 +666,9 @@ Scan
 Full scan uses eight chains, stitched by location after global placement.
 Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``pclk`` flops, so no chain
 crosses a domain. A script swaps DFFHQN flops for SDFH, because the flow has no
-scan replacement for ASAP7. Synchronizer flops stay out of the chains, and no
+scan replacement for ASAP7. Synchronizer flops stay out of the chains, because
+a scan mux in front of a second stage takes from the time that its first stage
+has to resolve, and the asynchronously cleared stages have no scan twin. No
 chain ends on a synchronizer's first stage. The macros are not scanned.
 
 Verification
@@ -731,8 +740,64 @@ requests and invalidation completions against the model. You select a run with
 Short project scripts cover what the sign-off command does not measure: a scan
 shift simulation through every chain, a four-state simulation (Icarus) in which
 no control output is unknown after reset, the threshold count, the rules
-conformance report, the floorplan check and the clock report of macro arrivals
-against their flops.
+conformance report, the floorplan check, the clock report of macro arrivals
+against their flops and the reset-domain crossing check below.
+
+Reset-domain crossings
+----------------------
+
+The sign-off command judges clock-domain crossings but not reset-domain
+crossings, so ``scripts/reset_domains.py`` checks them in a synthesized or
+final netlist. It works in functional mode, with ``test_mode`` and ``scan_en``
+held at 0, and takes every cell function from the kit's Liberty. Each flop's
+clock is traced through buffers, inverters and clock gates to ``clk`` or
+``pclk``.
+
+The asynchronous nets of a reset port are the port, the outputs of every flop
+whose asynchronous clear or set it drives, and the logic of these. Its reset
+nets add the flops whose D depends only on reset nets, such as the stages of
+``u_handshake_reset`` and ``counter_reset_n``. A flop belongs to the domain of a
+reset when its next state is constant while that reset's nets are asserted and
+every other net is unknown, and a clock gate then counts as loading only when
+its enable is 1. That clear is immediate when the asynchronous nets alone make
+the next state constant, since it then needs no edge after the first. A flop
+that no reset clears is a data register of its clock's reset (``rst_n`` for
+``clk``, ``presetn`` for ``pclk``).
+
+A reset's change starts at its asynchronous nets and at the flops that it
+clears immediately, and it spreads to every other flop of its domain whose D or
+clock-gate enable reaches it. A reset-domain crossing is a flop of one domain
+whose D or clock-gate enable reaches the change of the other reset. Two
+exemptions apply. A flop cleared by the same reset is part of that reset's
+domain, because the reset holds it for at least two edges. A change stops at a
+two-stage synchronizer, that is the stage1 and stage2 flops of one
+``tpe_sync`` on one clock, where stage1 drives nothing but stage2. The
+report names each crossing, both domains and the registers where the change
+enters, and lists the synchronizers that stopped a change. A crossing passes
+only when ``scripts/reset_domains.allow`` lists it with a reason, and an entry
+that matches nothing fails the check.
+
+.. list-table:: Reset-domain crossings found in release 1.0's netlist
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Crossing register
+     - Reset into domain
+     - Fix in the reset-domain ECO
+   * - ``u_regs.cfg_q[0..5]``, the core's copy of CTRL
+     - ``presetn`` into ``rst_n``
+     - ``u_handshake_reset`` takes the APB side's synchronized reset and
+       asserts at an edge of ``clk``. ``send_ctrl`` and ``send_snapshot`` keep
+       their values through the APB reset. One crossing stays, on
+       ``send_ctrl``, and is allowed with its reason
+   * - ``u_regs.g_snapshot[0..7].value``, through the counters from
+       ``counter_reset_n`` and ``event_q``
+     - ``rst_n`` into ``presetn``
+     - The counter clear passes ``u_counter_reset``, a two-stage synchronizer,
+       and each event bit a ``tpe_sync`` before the counter
+   * - ``u_regs.snapshot_status[0..5]``, through ``status_q``
+     - ``rst_n`` into ``presetn``
+     - Each status bit passes a ``tpe_sync``, and ``status_q`` loses its clear
 
 Model checking of the invalidation protocol
 -------------------------------------------

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 views=${VIEWS:-$build/views}
+config=${CONFIG:-signoff/tpe.toml}
 run=${SIGNOFF_RUN:-$build/signoff/tpe}
 work=${WORK:-$build/views_check/files}
 threads=${CHECK_THREADS:-2}
@@ -36,7 +37,7 @@ mkdir -p "$work"
 echo "views: checking $views"
 
 # Compare the GDS with the one that sign-off's LVS read
-named=$(sed -n 's/^gds *= *"\(.*\)"/\1/p' signoff/tpe.toml)
+named=$(sed -n 's/^gds *= *"\(.*\)"/\1/p' "$config")
 gds=${named/#build\//$build/}
 if [ -z "$gds" ] || [ ! -f "$gds" ]; then
   fail "GDS: sign-off names no GDS or it is missing ($gds)"

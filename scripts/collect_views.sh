@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 final=${FINAL:-$build/final/views}
 views=${VIEWS:-$build/views}
+release=${RELEASE:?set RELEASE to the release that the views belong to}
 names=(tpe.gds tpe.v tpe.lef tpe_slow.lib tpe_typical.lib tpe_fast.lib tpe_slow_early.lib tpe_typical_early.lib tpe_fast_early.lib tpe.spef tpe_func.sdc tpe_shift.sdc)
 
 for name in "${names[@]}"; do
@@ -33,7 +34,7 @@ else
   state="dirty, $changes files changed or untracked"
 fi
 {
-  echo "Bacolod-TPE hand-off views"
+  echo "Bacolod-TPE hand-off views, release $release"
   echo "commit $commit ($state)"
   echo "built $(date -u -r "$final/tpe.gds" '+%Y-%m-%d %H:%M UTC')"
   echo ""

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 work=${WORK:-$build/checks/xcheck}
+design=${DESIGN:-design.json}
 time_limit=${TIME_LIMIT:-300}
 bench=tests/cases/xcheck_tb.sv
 macros=(model/macros/fakeram7_128x64.sv model/macros/fakeregfile_32x46.sv)
@@ -47,8 +48,8 @@ check_rtl() (
     exit 1
   }
 
-  mapfile -t sources < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
-  [ "${#sources[@]}" -gt 0 ] || fail "design.json lists no RTL"
+  mapfile -t sources < <(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design")
+  [ "${#sources[@]}" -gt 0 ] || fail "$design lists no RTL"
   for file in "${sources[@]}" "${macros[@]}" "$bench"; do
     [ -f "$file" ] || fail "missing $file"
   done

@@ -4,7 +4,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")"
 
-faults=(padding clock_trunk reserved_track vt_mix macro_clock ready_x scan_swap abstract_obstruction early_model)
+faults=(padding clock_trunk reserved_track vt_mix macro_clock ready_x scan_swap abstract_obstruction early_model reset_domain)
 passed=0
 failed=0
 missed=()
