@@ -191,6 +191,16 @@ estimated wire parasitics.
      - 0
      - 0 router violations, 0 judged DRC
      - 54,766 cells, 532 mm of wire
+   * - 15
+     - a86c81d with the ECO scripts uncommitted
+     - reset-domain ECO
+     - func
+     - +4.6
+     - 0
+     - +4.0
+     - 0
+     - 0 router violations, 0 judged DRC
+     - 54,823 cells, 532 mm of wire
 
 Records
 =======
@@ -672,4 +682,58 @@ SDF holds one delay per input-to-output path of a cell, so a cell's
 state-dependent arcs lose their least delay (AO32x1 B2 to Y falling, 42.6 ps
 annotated against 28.8 ps from the library). The earliest arrivals are now
 measured before the annotation.
+
+Run 15, first reset-domain ECO on release 1.0's final database
+---------------------------------------------------------------
+
+Run 15 is ``make eco THREADS=8`` in the working build, whose release 1.0
+stages are run 14's databases (every stage up to date by content), followed by
+``signoff run signoff/tpe_eco.toml -j 8 --record``. The patched sources
+synthesized to 50,095 cells against release 1.0's 51,317, since ABC maps the
+whole design again. The netlist difference found 30 new registers (the
+synchronizers of the counter clear, the events and the status), 30 registers
+whose D or clock-gate enable changed, 2 master swaps (``u_handshake_reset``
+loses its asynchronous clear), 60 logic cells to add and 39 cells to leave
+without load. On the database the ECO added 90 cells in the edit and 10 hold
+buffers in the repair, removed 43 cells, swapped two masters and one Vt, and
+moved no start cell. The edit left func setup at +1.4 ps (coupling on
+``u_streams.pass_stride[6]``) and hold at -8.8 ps at FF on ten scan inputs
+behind rerouted clock leaves. The repair, limited to endpoints that the change
+made worse, ended at +4.6 ps setup at SS and +4.0 ps hold at FF in func, and
++870.5 ps and +4.0 ps in shift. The database is byte-identical to a scratch run
+of the same script.
+
+The sign-off run failed 7 checks of 34, and each failure points at the ECO
+script, not at the patch:
+
+* ``equiv``, ``rtl`` and ``gatesim``: bits 12 to 19 of the SWEEP_CYCLES counter
+  lost their clock enable. The counter's clock gate has three split copies,
+  and one of them hung on a buffered copy of the old enable, so the script
+  reconnected the gate and two copies, and then removed the buffer as dead
+  (``wire8814``). Fix: every split copy of a changed clock gate follows it.
+* ``clocks``: the two ``u_counter_reset`` stages took the clock net of
+  ``u_core_reset``, whose flops stand at the reset pin, and their clock pins
+  saw 103 ps of slew at TT against 60. Fix: a new register that samples a
+  reset synchronizer takes the clock net of the register that its chain feeds
+  (``counter_reset_n``).
+* ``electrical``: two existing nets that gained 6 and 8 new loads (the counter
+  clear and a status source) reached 423 and 350 ps of slew against 320 at SS.
+  Fix: the repair buffers the new loads of a net that they overload.
+* ``crossings``: the APB side's synchronized reset into ``u_handshake_reset``
+  had no entry. Fix: a ``[[crossing]]`` of scheme reset in the ECO's
+  configuration.
+* ``goals``: 256 nets rerouted against the target of 250, which allowed for
+  the 163 nets of the edit and its repair but not for the neighbours that the
+  detailed router reroutes. Open.
+
+Passed: lock, design, bench, coverage (100% of lines and branches), mutants
+(29 of 30 and 18 of 20; survivors 20, 97 and 98), size, structure, placement,
+frozen (ports, pins, pin order, outline, clock tree and placement, with the 30
+new flops and 43 removed cells excepted), macros, grid, routing, DRC on the
+sampled windows, LVS, IR drop, power 80.77 mW, corners, parasitics, slack in
+both modes at SS, TT and FF, SDC, constraints and exceptions. Timing, power and
+IR drop rest on the typical-only macro views and are estimates. The own checks
+on its final database passed: conformance 0 on all three rules, Vt mix 12.4%
+SLVT of 54,823 cells, clock report, four-state simulation of the patched RTL
+and the final netlist, and the scan shift simulation through all eight chains.
 

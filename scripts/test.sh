@@ -43,13 +43,18 @@ mkdir -p "$BUILD/test"
 
 step function verdict "$BUILD/test/function.log" signoff/tpe.toml -j 12 --only lock,design,bench,coverage,mutants --out "$BUILD/signoff/function"
 step eco-sources make eco-sources
-step eco-function verdict "$BUILD/test/eco_function.log" signoff/tpe_eco.toml -j 12 --only lock,design,bench --out "$BUILD/signoff/eco_function"
 
-# Synthesize the ECO's sources beside the flow, which takes one thread for most of its time
-echo "=== eco-synth: started in the background, log in $BUILD/test/eco_synth.log"
+# Check and synthesize the ECO's sources beside the flow, which leaves most threads free for
+# most of its time
+echo "=== eco-function and eco-synth: started in the background, logs in $BUILD/test"
+verdict "$BUILD/test/eco_function.log" signoff/tpe_eco.toml -j 6 --only lock,design,bench \
+  --out "$BUILD/signoff/eco_function" > "$BUILD/test/eco_function_run.log" 2>&1 &
+eco_function=$!
 make eco-synth > "$BUILD/test/eco_synth.log" 2>&1 &
 eco_synth=$!
 step flow make place THREADS="$THREADS"
+step eco-function wait "$eco_function"
+grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' "$BUILD/test/eco_function.log" | sed 's/^/  /'
 step eco-synth wait "$eco_synth"
 step rdc make rdc
 step floorplan make check-floorplan THREADS="$THREADS"

@@ -12,3 +12,79 @@ gds = "build/reset_crossing/final/tpe.gds"
 [frozen]
 start = "build/final/tpe.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The patch's new synchronizer flops join the clock tree, and the cells that it leaves without
+# load leave the placement (the ECO's report, build/reset_crossing/eco/eco_report.txt, lists them)
+except = [
+  "u_regs.g_event_sync[*].u_sync.stage*_reg", "u_regs.g_status_sync[*].u_sync.stage*_reg",
+  "u_regs.u_counter_reset.u_sync.stage*_reg",
+  "u_handshake_reset.u_sync.stage1_reg_6478",
+  "u_handshake_reset.u_sync.stage2_reg_6479",
+  "u_handshake_reset.u_sync.stage1_reg_6477",
+  "_82580_",
+  "_82563_",
+  "place4103",
+  "_82451_",
+  "_82398_",
+  "_82373_",
+  "_82315_",
+  "wire8814",
+  "_59697_",
+  "_59693_",
+  "_59690_",
+  "_59685_",
+  "_59681_",
+  "_88364_",
+  "_85594_",
+  "_59645_",
+  "_59644_",
+  "_59643_",
+  "_59642_",
+  "_59641_",
+  "_88867_",
+  "_73710_",
+  "_73709_",
+  "_73708_",
+  "_73707_",
+  "_73706_",
+  "_82581_",
+  "_82474_",
+  "place6086",
+  "_59695_",
+  "_59696_",
+  "_59691_",
+  "_59688_",
+  "_59683_",
+  "_59684_",
+  "_59677_",
+  "_59680_",
+  "_88362_",
+  "place6146",
+  "place6350"
+]
+reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets and removes 43 cells that the patch leaves without load: 35 gates of the old cones, 3 tie cells that held the old handshake synchronizer's D and set pins, and 5 repair buffers on the removed nets"
+
+# The ECO's own targets, from the patch's cell-level difference (make eco-synth, then the ECO's
+# netlist difference): 30 registers and 60 logic cells added, 39 cells left without load, and the
+# nets of the added cells and changed pins. Each bound allows for the timing repair of the new
+# paths: one hold buffer for each new register, and as many repair buffers again as dead cells.
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "cells_removed"
+max = 80
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The core half of the APB handshake takes the APB side's synchronized reset
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.u_sync.stage2_reg"]
+reason = "the APB side's synchronized reset, which asserts with presetn and releases two pclk edges after it, reaches the clk side only through the two-stage synchronizer u_handshake_reset, so the core half of the handshake stays in reset until the APB side has left its own"

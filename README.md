@@ -146,18 +146,22 @@ The test command, which `.ci/run` calls, is:
 
     make test
 
-It runs `signoff` on the bench and mutants, builds the flow through placement,
+It runs `signoff` on the bench and mutants, and on the ECO's patched design and
+bench, synthesizes the ECO's sources and runs the reset-domain check on both
+netlists, builds the flow through placement,
 checks the placed design against its floorplan and scan targets, runs the early
 sign-off on the placed database and checks that the floorplan check fails on
 broken copies. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final` | one flow stage each, rerun only when its inputs' content changed |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `timing-eco`, `final` | one stage each of release 1.0's flow, rerun only when its inputs' content changed |
+| `make eco` | the reset-domain ECO after `make final`: applies the patches in `eco/reset_crossing` to a copy of the sources in `build/reset_crossing/src`, synthesizes it with the released script, edits release 1.0's final database by script and runs the final stage on the result, each step rerun only when its inputs' content changed |
+| `make rdc` | the reset-domain crossing check on release 1.0's netlist, which must fail with its crossings listed, and on the ECO's, which must pass |
 | `make global-route` | global routing alone, to judge congestion and timing |
-| `make views` | the hand-off folder `build/views`: GDS, netlist, LEF, Liberty models at SS, TT and FF with their early models for min paths, SPEF, both SDC files, the rules script and the integration notes, with a `MANIFEST` of sizes, checksums and the commit |
+| `make views` | the hand-off folder `build/views`, from the ECO's database: GDS (written without timestamps), netlist, LEF, Liberty models at SS, TT and FF with their early models for min paths, SPEF, both SDC files, the rules script and the integration notes, with a `MANIFEST` of the release, sizes, checksums and the commit |
 | `make check-views` | reads the views back: GDS and netlist against what sign-off judged, the abstract's pins and open reserved tracks, the SDC against netlist and SPEF, the early models against the models, and the Liberty models against the block's own timing |
-| `make signoff` | the flow to GDS, the full `signoff` run, every own check and the view checks (about 100 minutes on 8 threads) |
+| `make signoff` | release 1.0's flow to GDS and the ECO, the full `signoff` run on both configurations (`signoff/tpe.toml` and `signoff/tpe_eco.toml`), the reset-domain check on both netlists, and every own check and the view checks on the ECO's database |
 | `make reports`, `xcheck`, `scan-sim`, `faults` | own checks: rules conformance, Vt mix, clock report, four-state simulation of the RTL and the final netlist, scan shift, and their fault scripts |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make early` | early sign-off on the placed database |
@@ -183,6 +187,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model`, and so
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the manufacturability rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, their shared settings, and the locked limits |
+| `eco/reset_crossing/` | the reset-domain ECO: RTL and bench patches, the netlist difference and the database script |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run list, run records and pictures |
