@@ -201,6 +201,16 @@ estimated wire parasitics.
      - 0
      - 0 router violations, 0 judged DRC
      - 54,823 cells, 532 mm of wire
+   * - 16
+     - f839353 with the ECO's exception list renewed
+     - reset-domain ECO
+     - func
+     - +3.4
+     - 0
+     - +4.0
+     - 0
+     - 0 router violations, 0 judged DRC
+     - 54,820 cells
 
 Records
 =======
@@ -736,4 +746,63 @@ IR drop rest on the typical-only macro views and are estimates. The own checks
 on its final database passed: conformance 0 on all three rules, Vt mix 12.4%
 SLVT of 54,823 cells, clock report, four-state simulation of the patched RTL
 and the final netlist, and the scan shift simulation through all eight chains.
+
+Run 16, second reset-domain ECO
+-------------------------------
+
+Run 16 is ``make eco THREADS=8`` with the three script fixes from run 15,
+then ``signoff run signoff/tpe_eco.toml -j 8 --record``, in the same working
+build. The edit added 90 cells and the repair 2 slew buffers (``eco_slew_*``,
+in front of the 8 and 6 new loads that overloaded ``_36036_`` and ``_22946_``)
+and 8 hold buffers, 100 in all. It removed 46 cells, the clock gate's fourth
+split copy's buffer chain included, swapped two masters and one Vt
+(``_50851_`` OA22x2 R to SL), and moved no start cell. The ECO counted 182
+nets rerouted.
+
+.. list-table:: Timing before and after the ECO (ps, flow's final stage, extracted)
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - Mode and check
+     - Release 1.0 (run 14)
+     - After the edit
+     - After the repair (run 16)
+   * - func setup, SS
+     - +1.95
+     - +1.4
+     - +3.4
+   * - func hold, FF
+     - +2.1
+     - -8.8
+     - +4.0
+   * - shift setup, SS
+     - +868.3
+     - +870.5
+     - +870.1
+   * - shift hold, FF
+     - +2.1
+     - -8.8
+     - +4.0
+
+The sign-off run gave SIGNOFF FAIL with 27 checks passed and two failed:
+clocks (91.7 ps of clock slew at TT on the two ``u_counter_reset`` stages,
+against 60) and goals (254 nets rerouted against 250). equiv, rtl and
+gatesim now pass, as do crossings, electrical and frozen.
+
+The clock slew failure comes from placement: the two ``u_counter_reset``
+stages stand at (122.3, 67.5) and (121.7, 42.4) um, beside the pins of the
+logic they feed, while the leaf buffer ``clkbuf_leaf_292_clk_regs`` whose net
+now clocks them, and ``counter_reset_n``, stand near (65, 10.5) um, so the net
+carries about 110 um of extra wire. The next attempt places a new register
+near the clock leaf that it joins, or joins the leaf nearest its place.
+
+The own checks on run 16's final database passed: conformance 0 on all three
+rules, Vt mix 12.4% SLVT of 54,820 cells, the clock report of macro arrivals,
+four-state simulation of the patched RTL and of the final netlist, and the scan
+shift simulation through all eight chains. ``make rdc`` failed on release
+1.0's netlist with its three crossings, as it must, and passed on the ECO's.
+The views, their read-back checks, the fault scripts and the Murphi models were
+not run on the ECO's database in this session. ``signoff run --release`` was
+not run on either configuration, and no clean-checkout ``make signoff`` has
+built the ECO.
 

@@ -28,6 +28,7 @@ except = [
   "_82373_",
   "_82315_",
   "wire8814",
+  "wire8815",
   "_59697_",
   "_59693_",
   "_59690_",
@@ -49,6 +50,7 @@ except = [
   "_82581_",
   "_82474_",
   "place6086",
+  "_82278_",
   "_59695_",
   "_59696_",
   "_59691_",
@@ -59,9 +61,10 @@ except = [
   "_59680_",
   "_88362_",
   "place6146",
-  "place6350"
+  "place6350",
+  "place4778"
 ]
-reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets and removes 43 cells that the patch leaves without load: 35 gates of the old cones, 3 tie cells that held the old handshake synchronizer's D and set pins, and 5 repair buffers on the removed nets"
+reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets and removes 46 cells that the patch leaves without load: gates of the old cones, the 3 tie cells that held the old handshake synchronizer's D and set pins, and the repair buffers on the removed nets"
 
 # The ECO's own targets, from the patch's cell-level difference (make eco-synth, then the ECO's
 # netlist difference): 30 registers and 60 logic cells added, 39 cells left without load, and the

@@ -34,6 +34,47 @@ left the timing models without an early clock-to-output arc; its checkout
 stood outside the project folder, so its sign-off run compared no locked
 limits.
 
+## Reset-domain ECO, release 1.1 in progress
+
+Release 1.1 is release 1.0 with a functional ECO for the reset-domain crossings
+between the core reset `rst_n` and the APB reset `presetn`. It is not yet
+released: the ECO is built and judged in the working build (run 16), but the
+clean-checkout `make signoff` and the two `signoff run --release` runs that cut
+a release have not run. `rtl/`, `tb/` and the flow's stage scripts stay as
+released in 1.0. The fix is a patch in `eco/reset_crossing/`, applied by
+`make eco` to a copy under `build/reset_crossing/src`, and the ECO is a script
+on release 1.0's final database (plan, Reset-domain crossings; Interface
+specification, Resets that cross a transfer; design review rows C1 to C7).
+
+The project's reset-domain check (`make rdc`), which the sign-off command
+does not replace, fails on release 1.0's synthesized netlist with three
+crossings, as it must: the core's copy of CTRL (`u_regs.cfg_q`) from `presetn`,
+and the snapshot registers through the counters from `counter_reset_n` and
+`event_q`, and through `status_q`, from `rst_n`. It passes on the ECO's
+synthesized netlist with one crossing left and allowed with its reason
+(`cfg_q` reading `send_ctrl`). Its fault script plants a crossing and sees it
+fail.
+
+| Figure, run 16 | Release 1.0 (run 14) | ECO (run 16) |
+|---|---|---|
+| Setup at SS, func (flow's final stage) | +1.95 ps | +3.4 ps |
+| Hold at FF, func and shift | +2.1 ps | +4.0 ps |
+| Scan shift setup at SS | +868.3 ps | +870.1 ps |
+| Cells added, removed, resized, moved | | 100 (30 synchronizer flops, 60 patch gates, 2 slew buffers, 8 hold buffers), 46, 3 (2 master swaps, 1 Vt swap), 0 |
+| Nets rerouted (the ECO's own count) | | 182 |
+| Synthesized cells | 51,317 | 50,095 (ABC maps the patched design again) |
+
+Run 16's sign-off of the ECO configuration gave SIGNOFF FAIL: 27 checks
+passed (equiv, rtl, gatesim, frozen, crossings, electrical, slack in both modes
+at SS, TT and FF, DRC on the sampled windows, LVS, IR, power, bench, coverage,
+mutants among them) and two failed. clocks: the two new `u_counter_reset`
+stages see 91.7 ps of clock slew at TT against 60, because they were placed
+about 110 um from the clock leaf that they joined. goals: 254 nets rerouted
+against the target of 250, which did not allow for the neighbours that the
+detailed router reroutes. Both are open. Release 1.0's configuration passed
+sign-off again on the same build (29 checks). Timing and power rest on the
+typical-only macro views and are estimates.
+
 ## Targets and results
 
 Figures come from run 14 (release 1.0, commit c040102) and its full sign-off
@@ -83,7 +124,10 @@ Murphi models and the view checks pass, the timing models' comparison with the
 block's own timing included. `signoff/pending` is empty. The block is signed
 off.
 
-Open: nothing. The weaknesses below are known and not fixed.
+Open: release 1.1, the reset-domain ECO (see above). Its sign-off in run 16
+fails on the clock slew at the two new `u_counter_reset` stages, the views,
+fault scripts and Murphi models have not run on its database, and the release
+runs have not run. The weaknesses below are known and not fixed.
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The
 kit has no antenna rules, so the sign-off's antenna check has nothing to judge.
@@ -111,9 +155,22 @@ These were found by reasoning, probes or tests, and are not fixed.
   `capture_pending`, which is set only in the cycle after a capture has loaded
   the flag.
 - `clk` must run while `presetn` is asserted, since the core half of the APB
-  handshake resets on `clk`. The assertion of `presetn` reaches the enable of
-  the synchronously reset CTRL copy in the core without a synchronizer, the
-  same class of risk as every synchronously reset flop.
+  handshake resets on `clk`. In release 1.0 the assertion of `presetn`
+  reaches the enable of the core's CTRL copy without a synchronizer, and the
+  counter clear samples the core reset in one flop (design review C1 to C3).
+  The ECO fixes both, and is not yet released.
+- The reset-domain check recognizes a synchronizer by the `tpe_sync` stage
+  names and structure, and it does not look inside macros. The crossing that
+  it allows in the ECO rests on the order of the two resets' edges (clock
+  ratio and the synchronized APB reset), which no zero-delay simulation can
+  fail. The bench run `reset_crossing` checks the specification's edges and
+  whole values but passes on release 1.0 too, since a mixture needs
+  metastability or reset skew.
+- The ECO's new event and status synchronizers are unscanned flops between
+  scanned logic, and a full rebuild from the patched RTL would need the flow's
+  synchronizer pattern to cover their names (design review C5).
+- The ECO's database script repeats procedures of the released stage scripts,
+  which stay unchanged so that release 1.0 rebuilds byte for byte.
 - Staged contents near an invalidation are checked by the hit rule only, not
   exactly. Beats whose tag-write cycle no lookup probes are checked only
   indirectly.
