@@ -165,6 +165,234 @@ proc eco_driver {net} {
   return NULL
 }
 
+# The net at the head of a clock net's chain of buffers and inverters, and the parity of its
+# inverters: two leaves with the same head and parity carry the same clock
+proc eco_clock_head {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[regexp {^(CKINV|INV)} [[$driver getMaster] getName]]} {
+      incr inverters
+    }
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  list [$net getName] [expr {$inverters % 2}]
+}
+
+# Move each new register's clock pin to the leaf net of the same clock whose driver is nearest
+# to it. A register takes the clock of a register elsewhere in the block, whose leaf driver
+# can stand far from the register's new place; that wire's slew breaks the clock limit.
+proc eco_join_nearest_leaves {registers log} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Leaves: clock nets driven by a buffer or inverter that clock a register
+  set leaves [dict create]
+  set flops [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![dict exists $flops $master]} {
+        set cell [rules_liberty_cell $master]
+        dict set flops $master [expr {$cell ne "" && [rules_is_flop $cell]}]
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK" && [dict get $flops $master]} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      set box [$driver getBBox]
+      dict lappend leaves [eco_clock_head $net] [list $net \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  foreach inst $registers {
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    set head [eco_clock_head $net]
+    if {![dict exists $leaves $head]} {
+      error "eco: no leaf carries the clock $head of [$inst getName]"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    foreach leaf [dict get $leaves $head] {
+      lassign $leaf candidate cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $candidate $distance]
+      }
+    }
+    lassign $best leaf distance
+    if {$leaf ne $net} {
+      $pin disconnect
+      $pin connect $leaf
+    }
+    set microns [format %.1f [expr {double($distance) / $dbu}]]
+    puts $log "clocked [$inst getName] [$leaf getName] $microns"
+    puts "eco: [$inst getName] clocked by [$leaf getName], its driver $microns um away (was [$net getName])"
+  }
+}
+
+# Note each routed net's wire by its size and a checksum of its codes, to find the nets that the router moved
+# beyond those that the ECO released
+proc eco_wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set sum 0
+      for {set index 0} {$index < [$wire length]} {incr index} {
+        set sum [expr {($sum * 31 + [$wire getOpcode $index] * 7 + [$wire getData $index]) % 4294967291}]
+      }
+      dict set signatures [$net getName] "[$wire length] $sum"
+    }
+  }
+  return $signatures
+}
+
+# Append the nets whose wires the router changed without their release to a change list, as
+# collateral, and return their number
+proc eco_collateral {signatures released path} {
+  set released [lsort -unique $released]
+  set stream [open $path a]
+  set count 0
+  dict for {name signature} [eco_wire_signatures] {
+    if {[lsearch -sorted $released $name] < 0
+        && (![dict exists $signatures $name] || [dict get $signatures $name] ne $signature)} {
+      puts $stream "collateral $name"
+      incr count
+    }
+  }
+  dict for {name signature} $signatures {
+    if {[lsearch -sorted $released $name] < 0 && [[[ord::get_db_block] findNet $name] getWire] eq "NULL"} {
+      puts $stream "collateral $name"
+      incr count
+    }
+  }
+  close $stream
+  puts "eco: the router changed $count nets beyond the [llength $released] released"
+  return $count
+}
+
+# Hold the wires of every routed net that the ECO did not release, so that the detailed router
+# routes the released nets around them and moves no other net: each such net becomes special for
+# the route, with its wire's shapes copied as special wires, which the router keeps as they are.
+# The nets' own wires stay in the database. Returns the held nets.
+proc eco_hold_wires {released} {
+  set released [lsort -unique $released]
+  set held {}
+  set shapes 0
+  set ::eco_held_guides [dict create]
+  set ::eco_held_wires [dict create]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [lsearch -sorted $released [$net getName]] >= 0} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [odb::dbWirePathShape_shape_get $item]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [odb::dbWirePathShape_point_get $item]
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+        }
+        incr shapes
+      }
+    }
+    # A special net keeps no guides in the router, so its guides are set aside for the route
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isConnectedToTerm] [$guide isCongested]]
+    }
+    dict set ::eco_held_guides [$net getName] $guides
+    $net clearGuides
+    # The router's write-back of access points stops on a held pin that keeps its preferred
+    # access point (a crash in dbITerm::setAccessPoint), so they are cleared
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    # The router's write-back drops the wires of special nets, so the wire is taken off the net
+    # for the route and put back after it
+    dict set ::eco_held_wires [$net getName] $wire
+    $wire detach
+    $net setSpecial
+    lappend held $net
+  }
+  puts "eco: held the wires of [llength $held] nets, $shapes shapes, for the detailed route"
+  return $held
+}
+
+# Route the released nets with every other wire held. Where the router cannot route them clean
+# so, it routes again with the other wires free, and may move them.
+proc eco_detailed_route {released report} {
+  set held [eco_hold_wires $released]
+  detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+  eco_free_wires $held
+  set violations [eco_route_violations $report]
+  puts "eco: $violations detailed-route violations with the other wires held"
+  if {$violations} {
+    file rename -force $report [file rootname $report]_held.rpt
+    detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
+    puts "eco: [eco_route_violations $report] detailed-route violations with the other wires free"
+  }
+}
+
+# Release the nets that eco_hold_wires held
+proc eco_free_wires {held} {
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "eco: the router wired the held net [$net getName]"
+    }
+    [dict get $::eco_held_wires [$net getName]] attach $net
+    foreach entry [dict get $::eco_held_guides [$net getName]] {
+      lassign $entry layer via rect term congested
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$rect] $congested]
+      if {$term} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+  }
+}
+
 # Database names keep the brackets of escaped Verilog names escaped
 proc eco_db_name {name} {
   string map {[ \\[ ] \\]} $name
@@ -403,6 +631,7 @@ if {[eco_step edit]} {
     set db [ord::get_db]
     set log [open $out/changes_edit.txt w]
     set before [eco_net_shapes]
+    set wires [eco_wire_signatures]
     set locations [dict create]
     foreach inst [$block getInsts] {
       dict set locations [$inst getName] [$inst getLocation]
@@ -699,6 +928,9 @@ if {[eco_step edit]} {
     foreach inst $new_insts {
       puts $log "placed [$inst getName] at [$inst getLocation]"
     }
+
+    # Join each new register to the nearest leaf of the clock that it took, where it now stands
+    eco_join_nearest_leaves [lmap register $eco_registers {eco_find_inst [lindex $register 0]}] $log
     write_db $out/edit.odb
 
     # Fill the gaps again, and route the nets whose pins changed
@@ -716,8 +948,8 @@ if {[eco_step edit]} {
     puts "eco: [llength [lsort -unique $rerouted]] nets to route"
     close $log
     global_route -end_incremental -congestion_report_file $out/congestion_edit.rpt
-    detailed_route -output_drc $out/route_drc_edit.rpt -droute_end_iter 30 -verbose 1
-    puts "eco: [eco_route_violations $out/route_drc_edit.rpt] detailed-route violations"
+    eco_detailed_route $rerouted $out/route_drc_edit.rpt
+    eco_collateral $wires $rerouted $out/changes_edit.txt
 
     # Check that only the edited cells moved
     set moved 0
@@ -812,6 +1044,7 @@ if {![eco_step hold]} {
     lassign [read $stream] names setup_names setup_margin
     close $stream
     set before [eco_net_shapes]
+    set wires [eco_wire_signatures]
     global_route -start_incremental
     set masters [dict create]
     foreach inst [$block getInsts] {
@@ -918,8 +1151,8 @@ if {![eco_step hold]} {
     }
     close $log
     global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt
-    detailed_route -output_drc $out/route_drc_hold.rpt -droute_end_iter 30 -verbose 1
-    puts "eco: [eco_route_violations $out/route_drc_hold.rpt] detailed-route violations"
+    eco_detailed_route $rerouted $out/route_drc_hold.rpt
+    eco_collateral $wires $rerouted $out/changes_hold.txt
     write_db $out/$top.odb
     puts "eco: wrote $out/$top.odb"
   }
@@ -943,7 +1176,7 @@ foreach file [list $out/changes_edit.txt $out/changes_hold.txt] {
     set stream [open $file]
     set lines [split [string trim [read $stream]] \n]
     close $stream
-    foreach kind {added removed resized reconnected rerouted} {
+    foreach kind {added removed resized reconnected rerouted collateral clocked} {
       set matches [lsearch -all -inline -regexp $lines "^$kind "]
       puts $report "[file rootname [file tail $file]] $kind [llength $matches]"
       puts "eco: [file rootname [file tail $file]]: [llength $matches] $kind"
