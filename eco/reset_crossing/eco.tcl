@@ -271,11 +271,11 @@ proc eco_wire_signatures {} {
   return $signatures
 }
 
-# Append the nets whose wires the router changed without their release to a change list, as
-# collateral, and return their number
+# List the nets whose wires the router changed without their release, as collateral, and
+# return their number
 proc eco_collateral {signatures released path} {
   set released [lsort -unique $released]
-  set stream [open $path a]
+  set stream [open $path w]
   set count 0
   dict for {name signature} [eco_wire_signatures] {
     if {[lsearch -sorted $released $name] < 0
@@ -285,7 +285,9 @@ proc eco_collateral {signatures released path} {
     }
   }
   dict for {name signature} $signatures {
-    if {[lsearch -sorted $released $name] < 0 && [[[ord::get_db_block] findNet $name] getWire] eq "NULL"} {
+    # A net that the edit removed with its cells is the edit's, not the router's
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [lsearch -sorted $released $name] < 0 && [$net getWire] eq "NULL"} {
       puts $stream "collateral $name"
       incr count
     }
@@ -357,18 +359,87 @@ proc eco_hold_wires {released} {
   return $held
 }
 
-# Route the released nets with every other wire held. Where the router cannot route them clean
-# so, it routes again with the other wires free, and may move them.
-proc eco_detailed_route {released report} {
+# Route the released nets with every other wire held, and put the held wires back. The router
+# keeps its design between two routes of one session, so each route runs in a session of its own.
+proc eco_route_held {released report} {
   set held [eco_hold_wires $released]
   detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
   eco_free_wires $held
-  set violations [eco_route_violations $report]
-  puts "eco: $violations detailed-route violations with the other wires held"
-  if {$violations} {
-    file rename -force $report [file rootname $report]_held.rpt
-    detailed_route -output_drc $report -droute_end_iter 30 -verbose 1
-    puts "eco: [eco_route_violations $report] detailed-route violations with the other wires free"
+  puts "eco: [eco_route_violations $report] detailed-route violations with the other wires held"
+}
+
+# Release the held nets that a route's violations name, where an old wire crosses a new pin or
+# route, and return them
+proc eco_release_violation_nets {report released} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set names [lsort -unique [regexp -all -inline -line {net:\S+} [read $stream]]]
+  close $stream
+  set added {}
+  foreach name $names {
+    set name [string range $name 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $name in $released} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend added $name
+  }
+  puts "eco: released [llength $added] held nets of the violations: $added"
+  return $added
+}
+
+proc eco_write_value {path value} {
+  set stream [open $path w]
+  puts $stream $value
+  close $stream
+}
+
+proc eco_read_value {path} {
+  set stream [open $path]
+  set value [string trim [read $stream]]
+  close $stream
+  return $value
+}
+
+# Route a stage's database again while its last route left violations: up to two more rounds,
+# each releasing the held nets that the violations name, then a last one with every wire free,
+# in which the router may move any net
+proc eco_route_rounds {name database} {
+  for {set round 2} {$round <= 4} {incr round} {
+    if {![eco_route_violations $::out/route_drc_$name.rpt]} {
+      return
+    }
+    file copy -force $::out/route_drc_$name.rpt $::out/route_drc_${name}_[expr {$round - 1}].rpt
+    eco_session ${name}_round$round [string map [list NAME $name DATABASE $database ROUND $round] {
+      read_db $out/DATABASE
+      set_routing_layers -signal M2-M7
+      rules_clock_layers
+      eco_adjust_layers
+      set released [eco_read_value $out/released_NAME.txt]
+      set added {}
+      if {ROUND < 4} {
+        set added [eco_release_violation_nets $out/route_drc_NAME.rpt $released]
+        lappend added {*}[eco_release_access_pins $out/access_pins_NAME_roundROUND.txt]
+      }
+      if {[llength $added]} {
+        lappend released {*}$added
+        set stream [open $out/changes_NAME.txt a]
+        foreach net $added {
+          puts $stream "rerouted $net"
+        }
+        close $stream
+        eco_write_value $out/released_NAME.txt $released
+        eco_route_held $released $out/route_drc_NAME.rpt
+      } else {
+        detailed_route -output_drc $out/route_drc_NAME.rpt -droute_end_iter 30 -verbose 1
+        puts "eco: [eco_route_violations $out/route_drc_NAME.rpt] detailed-route violations with every wire free"
+      }
+      eco_collateral [eco_read_value $out/wires_NAME.txt] $released $out/collateral_NAME.txt
+      write_db $out/DATABASE
+    }]
   }
 }
 
@@ -618,7 +689,8 @@ foreach mode [expr {[eco_step before] ? {func shift} : {}}] {
 
 # Apply the edit list, place the new cells, and route what changed
 if {[eco_step edit]} {
-  file delete -force $out/$top.odb $out/$top.spef $out/routed.odb
+  file delete -force $out/$top.odb $out/$top.spef $out/routed.odb {*}[glob -nocomplain $out/route_drc_*.rpt \
+    $out/collateral_*.txt $out/released_*.txt $out/wires_*.txt]
   eco_session edit {
     read_timing {slow fast}
     read_db $build/final/$top.odb
@@ -948,8 +1020,11 @@ if {[eco_step edit]} {
     puts "eco: [llength [lsort -unique $rerouted]] nets to route"
     close $log
     global_route -end_incremental -congestion_report_file $out/congestion_edit.rpt
-    eco_detailed_route $rerouted $out/route_drc_edit.rpt
-    eco_collateral $wires $rerouted $out/changes_edit.txt
+    set rerouted [lsort -unique $rerouted]
+    eco_write_value $out/released_edit.txt $rerouted
+    eco_write_value $out/wires_edit.txt $wires
+    eco_route_held $rerouted $out/route_drc_edit.rpt
+    eco_collateral $wires $rerouted $out/collateral_edit.txt
 
     # Check that only the edited cells moved
     set moved 0
@@ -963,6 +1038,7 @@ if {[eco_step edit]} {
     write_db $out/routed.odb
     puts "eco: wrote $out/routed.odb"
   }
+  eco_route_rounds edit routed.odb
 }
 
 # Time the routed edit on extracted parasitics, and note every endpoint near
@@ -1151,11 +1227,15 @@ if {![eco_step hold]} {
     }
     close $log
     global_route -end_incremental -congestion_report_file $out/congestion_hold.rpt
-    eco_detailed_route $rerouted $out/route_drc_hold.rpt
-    eco_collateral $wires $rerouted $out/changes_hold.txt
+    set rerouted [lsort -unique $rerouted]
+    eco_write_value $out/released_hold.txt $rerouted
+    eco_write_value $out/wires_hold.txt $wires
+    eco_route_held $rerouted $out/route_drc_hold.rpt
+    eco_collateral $wires $rerouted $out/collateral_hold.txt
     write_db $out/$top.odb
     puts "eco: wrote $out/$top.odb"
   }
+  eco_route_rounds hold $top.odb
 } else {
   puts "eco: every new and rewired endpoint meets the hold margin"
   file copy -force $out/routed.odb $out/$top.odb
@@ -1171,7 +1251,7 @@ foreach mode {func shift} {
 
 # Summarise the changes and the timing before and after
 set report [open $out/eco_report.txt w]
-foreach file [list $out/changes_edit.txt $out/changes_hold.txt] {
+foreach file [list $out/changes_edit.txt $out/collateral_edit.txt $out/changes_hold.txt $out/collateral_hold.txt] {
   if {[file exists $file]} {
     set stream [open $file]
     set lines [split [string trim [read $stream]] \n]
