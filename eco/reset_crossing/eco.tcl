@@ -31,7 +31,7 @@ set slew_cell BUFx4f_ASAP7_75t_R
 
 # Run the steps named in ECO_STEPS, or start from a later one with ECO_FROM,
 # reusing the databases that the other steps wrote
-set steps {before edit check hold after}
+set steps {before edit check hold setup after}
 if {[info exists ::env(ECO_STEPS)]} {
   set wanted $::env(ECO_STEPS)
 } elseif {[info exists ::env(ECO_FROM)]} {
@@ -1241,6 +1241,37 @@ if {![eco_step hold]} {
   file copy -force $out/routed.odb $out/$top.odb
 }
 
+# Repair setup once more on the repaired database's own extraction, by Vt swaps only: a swap keeps
+# the footprint and needs no routing, so the extraction stays true. The repair before the route
+# judged setup on the edit's parasitics, and its route moved the loads that it had judged.
+if {[eco_step setup]} {
+  file delete -force $out/changes_setup.txt
+  eco_session setup_func {
+    eco_load $out/$top.odb "" func
+    set block [ord::get_db_block]
+    set stream [open $out/repair_pins.txt]
+    lassign [read $stream] names setup_names setup_margin
+    close $stream
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set log [open $out/changes_setup.txt w]
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        puts $log "resized $name [dict get $masters $name] [[$inst getMaster] getName]"
+        puts "eco: resized $name from [dict get $masters $name] to [[$inst getMaster] getName]"
+      }
+    }
+    close $log
+    eco_timing "setup-repaired func" $out/timing_setup_func.rpt
+    write_db $out/$top.odb
+    puts "eco: wrote $out/$top.odb"
+  }
+}
+
 # Time the result in both modes on freshly extracted parasitics
 foreach mode {func shift} {
   eco_session after_$mode [string map [list MODE $mode] {
@@ -1251,7 +1282,8 @@ foreach mode {func shift} {
 
 # Summarise the changes and the timing before and after
 set report [open $out/eco_report.txt w]
-foreach file [list $out/changes_edit.txt $out/collateral_edit.txt $out/changes_hold.txt $out/collateral_hold.txt] {
+foreach file [list $out/changes_edit.txt $out/collateral_edit.txt $out/changes_hold.txt $out/collateral_hold.txt \
+    $out/changes_setup.txt] {
   if {[file exists $file]} {
     set stream [open $file]
     set lines [split [string trim [read $stream]] \n]
