@@ -1257,7 +1257,11 @@ if {[eco_step setup]} {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     set log [open $out/changes_setup.txt w]
+    # The global router must follow the swaps' pins (a swap with its callbacks unset crashed), and
+    # its incremental end only renews the guides of the swapped cells' nets
+    global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp
+    global_route -end_incremental
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
