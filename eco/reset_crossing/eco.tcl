@@ -1259,9 +1259,13 @@ if {[eco_step setup]} {
     set log [open $out/changes_setup.txt w]
     # The global router must follow the swaps' pins (a swap with its callbacks unset crashed), and
     # its incremental end only renews the guides of the swapped cells' nets
+    # Registers keep their Vt: a faster clock-to-output on a scan flop took 11.6 ps from the hold
+    # of the next flop's scan input (run 17)
+    set_dont_touch [all_registers -cells]
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp
     global_route -end_incremental
+    unset_dont_touch [all_registers -cells]
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
