@@ -689,7 +689,7 @@ foreach mode [expr {[eco_step before] ? {func shift} : {}}] {
 
 # Apply the edit list, place the new cells, and route what changed
 if {[eco_step edit]} {
-  file delete -force $out/$top.odb $out/$top.spef $out/routed.odb {*}[glob -nocomplain $out/route_drc_*.rpt \
+  file delete -force $out/$top.odb $out/$top.spef $out/routed.odb $out/repaired.odb {*}[glob -nocomplain $out/route_drc_*.rpt \
     $out/collateral_*.txt $out/released_*.txt $out/wires_*.txt]
   eco_session edit {
     read_timing {slow fast}
@@ -1108,7 +1108,7 @@ close $stream
 # every footprint, add hold buffers in front of the hold endpoints, and route
 # the nets that changed
 if {![eco_step hold]} {
-  puts "eco: repair skipped, $out/$top.odb is taken as it is"
+  puts "eco: repair skipped, $out/repaired.odb is taken as it is"
 } elseif {[llength $hold_pins] || [llength $setup_pins]} {
   puts "eco: [llength $hold_pins] hold and [llength $setup_pins] setup endpoints to repair"
   eco_session hold {
@@ -1232,13 +1232,13 @@ if {![eco_step hold]} {
     eco_write_value $out/wires_hold.txt $wires
     eco_route_held $rerouted $out/route_drc_hold.rpt
     eco_collateral $wires $rerouted $out/collateral_hold.txt
-    write_db $out/$top.odb
-    puts "eco: wrote $out/$top.odb"
+    write_db $out/repaired.odb
+    puts "eco: wrote $out/repaired.odb"
   }
-  eco_route_rounds hold $top.odb
+  eco_route_rounds hold repaired.odb
 } else {
   puts "eco: every new and rewired endpoint meets the hold margin"
-  file copy -force $out/routed.odb $out/$top.odb
+  file copy -force $out/routed.odb $out/repaired.odb
 }
 
 # Repair setup once more on the repaired database's own extraction, by Vt swaps only: a swap keeps
@@ -1247,7 +1247,7 @@ if {![eco_step hold]} {
 if {[eco_step setup]} {
   file delete -force $out/changes_setup.txt
   eco_session setup_func {
-    eco_load $out/$top.odb "" func
+    eco_load $out/repaired.odb "" func
     set block [ord::get_db_block]
     set stream [open $out/repair_pins.txt]
     lassign [read $stream] names setup_names setup_margin
