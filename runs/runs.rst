@@ -211,6 +211,16 @@ estimated wire parasitics.
      - 0
      - 0 router violations, 0 judged DRC
      - 54,820 cells
+   * - 17
+     - f63393b to a32dd11 (working build, see its record)
+     - reset-domain ECO
+     - func
+     - -13.7
+     - -20.1
+     - +2.1
+     - 0
+     - 0 router violations; DRC not run
+     - 97 cells added, 46 removed
 
 Records
 =======
@@ -806,3 +816,146 @@ not run on the ECO's database in this session. ``signoff run --release`` was
 not run on either configuration, and no clean-checkout ``make signoff`` has
 built the ECO.
 
+
+Release 1.0 rebuilt on a new machine
+------------------------------------
+
+The machine was replaced between runs 16 and 17, and with it every build. Two
+clean checkouts beside the project rebuilt release 1.0 with ``make final
+THREADS=8``: one of commit c040102 (release 1.0, tagged ``v1.0`` again) and one
+of 0a9fa18, the run-16 commit, whose flow scripts, constraints, RTL and
+``design.json`` are unchanged since c040102. Every stage was byte-identical
+between the two (sha256, first 16 digits):
+
+.. list-table:: Release 1.0's databases from c040102 and from 0a9fa18
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - sha256 (first 16 digits)
+     - Equal
+   * - ``synth/tpe.v``
+     - 80de7881e751fdd9
+     - yes
+   * - ``place/tpe.odb``
+     - ced330b59ef954d7
+     - yes
+   * - ``cts/tpe.odb``
+     - ffd5c8090ad9a829
+     - yes
+   * - ``route/tpe.odb``
+     - 9ae448f7099c6a54
+     - yes
+   * - ``eco/tpe.odb`` and ``final/tpe.odb``
+     - 564e8415dce16828
+     - yes
+   * - ``final/tpe.v``
+     - 1ef478236f8fcdef
+     - yes
+
+The ECO's patched sources synthesized again to the same netlist as in runs
+15 and 16 (sha256 6231c6b802bff3f3). Run 14's databases were lost with the
+old machine, so these checksums compare the two new builds with each other,
+not with run 14's; the ECO's ``before`` step timed the rebuilt final database
+at run 14's figures (setup +2.0 ps at SS, hold +2.1 ps at FF, func; shift
+setup +868.3 ps).
+
+A first release run, ``make signoff THREADS=8`` of c464b8a in the 0a9fa18
+checkout (fast-forwarded, clean), stopped in the ECO's edit step: its fallback
+ran a second ``detailed_route`` in the same session after the route with held
+wires left 2 violations, and the router, which keeps its design between two
+routes of one session, stopped on DRT-0218. Commit f63393b runs each further
+route in a session of its own.
+
+Run 17, third reset-domain ECO (f63393b to a32dd11)
+---------------------------------------------------
+
+Run 17 is ``make eco THREADS=8`` of f63393b in the working build, whose release
+1.0 stages are the c040102 build above (every stage up to date by content),
+restarted from the edit step (``ECO_FROM=edit``) after an edit that stopped on
+a removed net in the new collateral count; the ``before`` step's timing is
+that of the same script. It carries the two fixes for run 16's sign-off
+failures:
+
+* Clock slew: each new register joins the leaf net of its own clock (same
+  head net through buffers, same inverter parity) whose driver is nearest to
+  its place. The two ``u_counter_reset`` stages now hang on
+  ``clknet_leaf_199_clk_regs`` and ``clknet_leaf_288_clk_regs``, 12.1 and
+  4.6 um from their drivers (run 16: about 110 um on
+  ``clknet_leaf_292_clk_regs``). All 30 new flops are within 12.2 um of their
+  leaf driver.
+* Rerouted nets: the detailed route holds every wire that the ECO did not
+  release. Each held net is made special for the route with its wire's shapes
+  copied as special wires, its guides and preferred access points set aside,
+  and its own wire detached and attached again afterwards, so the router
+  cannot move it. The first route of the edit left 2 shorts where held wires
+  of ``_07716_`` and ``net3736`` crossed new M2 routes; the second round
+  released those two nets and ended with 0 violations. The hold step's route
+  ended with 0 violations in its first round.
+
+The ECO's count: 168 nets rerouted in the edit (166 released, 2 from the
+violations) and 14 in the repair. Beyond them, the wire checksums changed on
+2 clock leaves that the new flops joined and left (``clknet_leaf_5_clk_regs``
+and ``clknet_leaf_292_clk_regs``) and on 6 nets at the pins of the two cells
+whose Vt was swapped: these changed in the database's records of their pins,
+not by the router's moves, since every held wire was put back as it was. The
+edit added 90 cells, removed 46 and swapped two masters; the repair added 2
+slew buffers and 5 hold buffers and swapped the Vt of two cells
+(``place5975`` BUFx10 L to SL, ``_50851_`` OA22x2 R to SL). No start cell
+moved.
+
+.. list-table:: Timing before and after the ECO (ps, ECO's own extraction)
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - Mode and check
+     - Release 1.0
+     - After the edit
+     - After the repair (run 17)
+   * - func setup, SS
+     - +2.0
+     - +0.9
+     - -13.7 (TNS -20.1)
+   * - func hold, SS
+     - +11.1
+     - -12.2
+     - +11.1
+   * - func hold, FF
+     - +2.1
+     - -8.8
+     - +2.1
+   * - shift setup, SS
+     - +868.3
+     - +871.9
+     - +871.9
+
+The repair of f63393b failed setup. Its Vt swap chose ``place5975`` on the edit's
+parasitics, where ``pass_stride[7]`` read +12.0 ps, but on the repaired
+database's own extraction the path from ``u_streams.threshold[0]`` through
+``place5975`` and the 47 ps wire to ``_48930_/B`` (146 ps of slew) ends at
+``u_streams.pass_stride[7]_reg/D`` at -13.7 ps, with ``pass_stride[8]`` at
+-4.4 and ``pass_last_low[8]`` at -2.0 ps. The repair judges setup before its
+own route and extraction. Commit c6e69b1 added a setup step that swaps Vt,
+which needs no routing, on the repaired database's own extraction; its first
+run crashed in the global router's callback on the first swap (fixed in
+c02e5ca by the router's incremental mode around the swaps). The second swapped
+9 cells, ``u_streams.threshold[0]`` among them, and reached +3.7 ps of setup,
+but the faster flop took the hold of the next scan input
+(``u_streams.g_entry[26].ahead_q[0]_reg/SI``) to -9.5 ps at FF. Commit c0e8293
+leaves registers' Vt alone, and a32dd11 makes the setup step read the repair's
+own output, so that it can run again; run 17 was then taken again from the
+repair step (``ECO_FROM=hold``), which rebuilt the same repaired database.
+The setup step of a32dd11 swapped 8 cells (registers excluded) and read
++3.7 ps in its session, and the ``after`` step +4.0 ps of setup at SS but
+-9.5 ps of hold at FF on the same scan input as before. Both figures are void:
+the step's ``global_route -end_incremental`` left 27 multi-pin signal nets
+without wires in ``tpe.odb`` (``_00348_``, ``_01007_`` and 25 more; the
+repair's ``repaired.odb`` has none), so the extraction lost their wires. The
+hold miss blamed on the swap of ``u_streams.threshold[0]`` above came from the
+same cause, and c0e8293's reason for leaving registers alone rests on it. The
+final stage and the sign-off command did not run on run 17. The next attempt
+swaps Vt without the global router's incremental mode and checks every net's
+wire after each step.
+The hold at SS on the edited database, -12.2 ps on
+``u_streams.g_entry[22].stride_q[1]_reg/SI`` (a leaf that gained a new flop),
+was mended by the hold buffers to +11.1 ps.

@@ -1259,8 +1259,9 @@ if {[eco_step setup]} {
     set log [open $out/changes_setup.txt w]
     # The global router must follow the swaps' pins (a swap with its callbacks unset crashed), and
     # its incremental end only renews the guides of the swapped cells' nets
-    # Registers keep their Vt: a faster clock-to-output on a scan flop took 11.6 ps from the hold
-    # of the next flop's scan input (run 17)
+    # Registers keep their Vt, since a faster clock-to-output takes hold slack from the next scan
+    # input. (Run 17's hold miss, first blamed on such a swap, came from nets that the global
+    # router's incremental end left unrouted; see the run list.)
     set_dont_touch [all_registers -cells]
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp

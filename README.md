@@ -38,13 +38,18 @@ limits.
 
 Release 1.1 is release 1.0 with a functional ECO for the reset-domain crossings
 between the core reset `rst_n` and the APB reset `presetn`. It is not yet
-released: the ECO is built and judged in the working build (run 16), but the
+released: the ECO is built and judged in the working build (run 17), but the
 clean-checkout `make signoff` and the two `signoff run --release` runs that cut
-a release have not run. `rtl/`, `tb/` and the flow's stage scripts stay as
-released in 1.0. The fix is a patch in `eco/reset_crossing/`, applied by
-`make eco` to a copy under `build/reset_crossing/src`, and the ECO is a script
-on release 1.0's final database (plan, Reset-domain crossings; Interface
-specification, Resets that cross a transfer; design review rows C1 to C7).
+a release have not run on the current script (a first attempt on c464b8a
+stopped in the ECO's route; see the run list). `rtl/`, `tb/` and the flow's
+stage scripts stay as released in 1.0, and two clean checkouts on a new
+machine, of c040102 and of 0a9fa18, rebuilt release 1.0's synthesized netlist
+and its placed, clock-tree, routed and final databases byte for byte (run
+list, Release 1.0 rebuilt on a new machine). The fix is a patch in
+`eco/reset_crossing/`, applied by `make eco` to a copy under
+`build/reset_crossing/src`, and the ECO is a script on release 1.0's final
+database (plan, Reset-domain crossings; Interface specification, Resets that
+cross a transfer; design review rows C1 to C7).
 
 The project's reset-domain check (`make rdc`), which the sign-off command
 does not replace, fails on release 1.0's synthesized netlist with three
@@ -53,27 +58,42 @@ and the snapshot registers through the counters from `counter_reset_n` and
 `event_q`, and through `status_q`, from `rst_n`. It passes on the ECO's
 synthesized netlist with one crossing left and allowed with its reason
 (`cfg_q` reading `send_ctrl`). Its fault script plants a crossing and sees it
-fail.
+fail. (Runs 15 and 16; not rerun on the new machine.)
 
-| Figure, run 16 | Release 1.0 (run 14) | ECO (run 16) |
+Run 17 carries the fixes for run 16's two sign-off failures. Each new register
+joins the clock leaf of its own clock nearest to its place (the two
+`u_counter_reset` stages now sit 12.1 and 4.6 um from their leaf drivers,
+against about 110 um in run 16). The detailed route holds every wire that the
+ECO did not release, so that the router moves no other net; where a held wire
+crossed a new route (2 shorts in the edit), the next round released those two
+nets only. A last step swaps Vt on the repaired database's own extraction,
+since the repair before the route had left setup at -13.7 ps.
+
+| Figure | Release 1.0 (run 14) | ECO (run 17) |
 |---|---|---|
-| Setup at SS, func (flow's final stage) | +1.95 ps | +3.4 ps |
-| Hold at FF, func and shift | +2.1 ps | +4.0 ps |
-| Scan shift setup at SS | +868.3 ps | +870.1 ps |
-| Cells added, removed, resized, moved | | 100 (30 synchronizer flops, 60 patch gates, 2 slew buffers, 8 hold buffers), 46, 3 (2 master swaps, 1 Vt swap), 0 |
-| Nets rerouted (the ECO's own count) | | 182 |
+| Setup at SS, func (ECO's own extraction) | +1.95 ps | -13.7 ps after the repair; the setup step's +4.0 ps does not count, as that step left 27 nets unrouted |
+| Hold at FF, func and shift | +2.1 ps | +2.1 ps after the repair (-9.5 ps at FF after the setup step, on its unrouted nets) |
+| Scan shift setup at SS | +868.3 ps | +871.9 ps |
+| Cells added, removed, resized, moved | | 97 (30 synchronizer flops, 60 patch gates, 2 slew buffers, 5 hold buffers), 46, 13 (2 master swaps, 11 Vt swaps), 0 |
+| Nets rerouted (the ECO's own count) | | 176 distinct (168 in the edit, 14 in the repair) |
 | Synthesized cells | 51,317 | 50,095 (ABC maps the patched design again) |
 
-Run 16's sign-off of the ECO configuration gave SIGNOFF FAIL: 27 checks
-passed (equiv, rtl, gatesim, frozen, crossings, electrical, slack in both modes
-at SS, TT and FF, DRC on the sampled windows, LVS, IR, power, bench, coverage,
-mutants among them) and two failed. clocks: the two new `u_counter_reset`
-stages see 91.7 ps of clock slew at TT against 60, because they were placed
-about 110 um from the clock leaf that they joined. goals: 254 nets rerouted
-against the target of 250, which did not allow for the neighbours that the
-detailed router reroutes. Both are open. Release 1.0's configuration passed
-sign-off again on the same build (29 checks). Timing and power rest on the
-typical-only macro views and are estimates.
+Run 17 is not closed, and the sign-off command has not judged it; run 16's
+sign-off (SIGNOFF FAIL on clocks and goals, 27 checks passed) is the latest on
+an ECO database. The ECO's own figures show what the two fixes were for: no
+new register stands more than 12.2 um from its leaf driver, and the router
+moved no held wire (176 distinct nets rerouted, against run 16's 254 counted by
+sign-off and the target of 250). But setup now fails: the repair before the
+route judged setup on the edit's parasitics and ended at -13.7 ps at SS on
+`u_streams.pass_stride[7]` after its route. The setup step added for it
+(Vt swaps on the repaired database's own extraction) reached +4.0 ps, but its
+`global_route -end_incremental` left 27 multi-pin nets without wires (read on
+`build/reset_crossing/eco/tpe.odb`; `repaired.odb` has none), so its timing is
+not valid and its database must not be used. Next: swap Vt without the global
+router's incremental mode (the crash that it was added for must be avoided
+another way), check every net's wire after each step, and then run the
+sign-off and the release runs. Timing rests on the typical-only macro views
+and is an estimate.
 
 ## Targets and results
 
@@ -124,10 +144,10 @@ Murphi models and the view checks pass, the timing models' comparison with the
 block's own timing included. `signoff/pending` is empty. The block is signed
 off.
 
-Open: release 1.1, the reset-domain ECO (see above). Its sign-off in run 16
-fails on the clock slew at the two new `u_counter_reset` stages, the views,
-fault scripts and Murphi models have not run on its database, and the release
-runs have not run. The weaknesses below are known and not fixed.
+Open: release 1.1, the reset-domain ECO (see above). Run 17's database has not
+been judged by the sign-off command in full (its setup step left 27 nets unrouted, and its repair fails setup by 13.7 ps), the views, fault
+scripts and Murphi models have not run on it, and the release runs have not
+run on the current script. The weaknesses below are known and not fixed.
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The
 kit has no antenna rules, so the sign-off's antenna check has nothing to judge.
@@ -170,7 +190,14 @@ These were found by reasoning, probes or tests, and are not fixed.
   scanned logic, and a full rebuild from the patched RTL would need the flow's
   synchronizer pattern to cover their names (design review C5).
 - The ECO's database script repeats procedures of the released stage scripts,
-  which stay unchanged so that release 1.0 rebuilds byte for byte.
+  which stay unchanged so that release 1.0 rebuilds byte for byte; its guide
+  set-aside repeats the route stage's.
+- The ECO's held route clears the preferred pin access points of every held
+  net's pins (the router's write-back crashed on them otherwise), so the ECO's
+  database keeps access points only for the rerouted nets. A later route on it
+  computes pin access again. Its count of the router's changes compares a
+  checksum of each wire's codes, which also moves when a pin joins or leaves a
+  routed net or a cell's Vt is swapped, without any wire moving.
 - Staged contents near an invalidation are checked by the hit rule only, not
   exactly. Beats whose tag-write cycle no lookup probes are checked only
   indirectly.
