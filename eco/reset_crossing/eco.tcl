@@ -438,6 +438,7 @@ proc eco_route_rounds {name database} {
         puts "eco: [eco_route_violations $out/route_drc_NAME.rpt] detailed-route violations with every wire free"
       }
       eco_collateral [eco_read_value $out/wires_NAME.txt] $released $out/collateral_NAME.txt
+      eco_check_wires DATABASE
       write_db $out/DATABASE
     }]
   }
@@ -462,6 +463,24 @@ proc eco_free_wires {held} {
       }
     }
   }
+}
+
+# Stop when a signal or clock net with two or more pins has no routed wire, so that no step
+# writes a database with open nets (run 17's global_route -end_incremental left 27 such nets)
+proc eco_check_wires {label} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    error "eco: $label: [llength $open] nets with two or more pins have no wire: [lrange $open 0 9]"
+  }
+  puts "eco: $label: every net with two or more pins has a wire"
 }
 
 # Database names keep the brackets of escaped Verilog names escaped
@@ -1035,6 +1054,7 @@ if {[eco_step edit]} {
       }
     }
     puts "eco: $moved cells of the release database moved"
+    eco_check_wires routed.odb
     write_db $out/routed.odb
     puts "eco: wrote $out/routed.odb"
   }
@@ -1232,6 +1252,7 @@ if {![eco_step hold]} {
     eco_write_value $out/wires_hold.txt $wires
     eco_route_held $rerouted $out/route_drc_hold.rpt
     eco_collateral $wires $rerouted $out/collateral_hold.txt
+    eco_check_wires repaired.odb
     write_db $out/repaired.odb
     puts "eco: wrote $out/repaired.odb"
   }
@@ -1242,11 +1263,15 @@ if {![eco_step hold]} {
 }
 
 # Repair setup once more on the repaired database's own extraction, by Vt swaps only: a swap keeps
-# the footprint and needs no routing, so the extraction stays true. The repair before the route
-# judged setup on the edit's parasitics, and its route moved the loads that it had judged.
+# the footprint and the pin shapes and needs no routing, so the extraction stays true. The repair
+# before the route judged setup on the edit's parasitics, and its route moved the loads that it had
+# judged. The swaps are chosen in one session, whose database is thrown away, and applied in a
+# fresh one by the database alone: the resizer's swaps need the global router's incremental mode
+# (without it a swap crashed in its callback), and in run 17 its incremental end left 27 nets
+# without wires.
 if {[eco_step setup]} {
   file delete -force $out/changes_setup.txt
-  eco_session setup_func {
+  eco_session setup_choose {
     eco_load $out/repaired.odb "" func
     set block [ord::get_db_block]
     set stream [open $out/repair_pins.txt]
@@ -1256,17 +1281,12 @@ if {[eco_step setup]} {
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    set log [open $out/changes_setup.txt w]
-    # The global router must follow the swaps' pins (a swap with its callbacks unset crashed), and
-    # its incremental end only renews the guides of the swapped cells' nets
     # Registers keep their Vt, since a faster clock-to-output takes hold slack from the next scan
-    # input. (Run 17's hold miss, first blamed on such a swap, came from nets that the global
-    # router's incremental end left unrouted; see the run list.)
+    # input
     set_dont_touch [all_registers -cells]
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp
-    global_route -end_incremental
-    unset_dont_touch [all_registers -cells]
+    set log [open $out/changes_setup.txt w]
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
@@ -1275,10 +1295,37 @@ if {[eco_step setup]} {
       }
     }
     close $log
-    eco_timing "setup-repaired func" $out/timing_setup_func.rpt
+  }
+  eco_session setup_apply {
+    read_db $out/repaired.odb
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set stream [open $out/changes_setup.txt]
+    foreach line [split [string trim [read $stream]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line kind name from to
+      set inst [$block findInst $name]
+      set master [$db findMaster $to]
+      if {$kind ne "resized" || $inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $from} {
+        error "eco: cannot apply '$line' to $out/repaired.odb"
+      }
+      set old [$inst getMaster]
+      if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+        error "eco: $name: $to does not keep the footprint of $from"
+      }
+      if {![$inst swapMaster $master]} {
+        error "eco: swapping $name to $to failed"
+      }
+    }
+    close $stream
+    eco_check_wires $top.odb
     write_db $out/$top.odb
     puts "eco: wrote $out/$top.odb"
   }
+} elseif {![file exists $out/$top.odb]} {
+  file copy -force $out/repaired.odb $out/$top.odb
 }
 
 # Time the result in both modes on freshly extracted parasitics
