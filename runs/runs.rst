@@ -221,6 +221,26 @@ estimated wire parasitics.
      - 0
      - 0 router violations; DRC not run
      - 97 cells added, 46 removed
+   * - 18
+     - 144307e (working build)
+     - reset-domain ECO, sign-off
+     - func
+     - +3.7
+     - 0
+     - +2.1
+     - 0
+     - LVS 17 shorts, 43 routing markers, 1 DRC
+     - 97 cells added, 46 removed
+   * - 19
+     - 263f5bf (clean clone, ``make signoff``)
+     - reset-domain ECO, sign-off
+     - func
+     - +3.8
+     - 0
+     - +4.0
+     - 0
+     - 11 router violations, 1 DRC; LVS clean
+     - 99 cells added, 46 removed, 264 nets rerouted
 
 Records
 =======
@@ -959,3 +979,122 @@ wire after each step.
 The hold at SS on the edited database, -12.2 ps on
 ``u_streams.g_entry[22].stride_q[1]_reg/SI`` (a leaf that gained a new flop),
 was mended by the hold buffers to +11.1 ps.
+
+Run 18, the setup step without open nets (144307e)
+--------------------------------------------------
+
+Commit 144307e chooses the setup step's Vt swaps in one session, whose
+database is thrown away, and applies them in a fresh session by the database
+alone (``swapMaster`` on each named cell, footprint checked), so that the
+global router's incremental mode never writes the database. Every step that
+writes a routed database now stops if a signal or clock net with two or more
+pins has no wire. That check was first run on run 17's databases: it names the
+27 open nets of run 17's ``tpe.odb`` (``_00348_``, ``_01007_`` and 25 more)
+and passes on its ``repaired.odb`` and on release 1.0's final database.
+
+Run 18 is ``ECO_FROM=setup make eco THREADS=8`` in the working build on run
+17's repaired database, then the final stage and ``signoff run
+signoff/tpe_eco.toml -j 6``. The setup step swapped 8 cells to SL (registers
+excluded), and the ECO's own extraction gave func setup +3.7 ps at SS and hold
++2.1 ps at FF, every net wired. The sign-off run gave SIGNOFF FAIL with 27
+checks passed (slack 42 of 42 items, frozen, equiv, crossings, electrical,
+bench, coverage, mutants, record and goals among them) and three failed:
+
+* lvs: 17 shorts between old nets and the inside of new synchronizer flops
+  (``_00542_`` to ``u_regs.g_event_sync[3].u_sync.stage1_reg`` and 16 more).
+* routing: 43 markers, 29 of them the same shorts on M2, the others corner
+  spacing and end-of-line rules between held and new wires.
+* drc: 1 M2 corner-to-corner marker at (77.39, 17.95) um, between
+  ``_08149_`` and ``net3736``.
+
+Cause, read on the database: the DFFHQNx1 master has M2 shapes of its own, and
+held wires are fixed for the router, which reports no violation between a
+fixed wire and a cell or a new wire. A scratch script that lists every wire
+shape on M1, V1 or M2 touching a new cell's pin or obstruction shapes found 19
+touching shapes on 18 nets of run 18's database, the LVS shorts among them.
+Commit 263f5bf releases, before each held route, every untouched net whose
+wire lies on or within minimum spacing of a shape of a cell that the ECO
+added, moved or resized, fill and decap included. On run 18's database that
+rule names 34 nets, all 18 of the touching ones among them.
+
+Run 19, release attempt of 263f5bf (clean clone)
+------------------------------------------------
+
+Run 19 is ``make signoff THREADS=8`` of 263f5bf in a clean clone beside the
+working copy. Its release 1.0 stages had been built from 0a9fa18 in the same
+clone (section Release 1.0 rebuilt on a new machine) and were up to date by
+content, so only the ECO, its final stage, the sign-off runs and the own
+checks ran; the ECO's build folder started empty. The working build's run of
+``make eco`` on 144307e and the clone's first ECO on the same commit wrote the
+same ``tpe.odb`` (sha256 d394c672ff6bcb95), so the ECO repeats at 8 threads.
+
+The ECO released 32 nets by the new rule in the edit and 0 in the repair. The
+edit's held route left 2 violations (``_07716_``, ``net3736``), and the second
+round ended with 0 and 1 net changed beyond the 200 released. The repair
+rerouted 18 nets and added 2 slew and 7 hold buffers, and the setup step
+swapped 7 cells. The ECO's own extraction: func setup +3.8 ps at SS, hold
++4.0 ps at FF.
+
+Sign-off of release 1.0's configuration: SIGNOFF PASS, 29 checks. Sign-off of
+the ECO's configuration: SIGNOFF FAIL, 26 checks passed, LVS (7 of 7 items),
+frozen, slack (42 of 42), equiv, gatesim, crossings, bench, coverage,
+mutants, power, IR drop and record among them. Failed:
+
+* routing: 11 router violations (M2 and M4 corner spacing, M4 end-of-line),
+  between held and new wires; the shorts of run 18 are gone. The router's own
+  check, run by hand with a scratch script on this database and on release
+  1.0's final database, finds 17 markers that release 1.0 does not have (7
+  corner spacing, 8 end-of-line, 2 M1 spacing on ``clknet_leaf_8_clk_regs``)
+  and none that it lost.
+* drc: the same M2 corner-to-corner marker at (77.39, 17.95) um.
+* electrical: the input of the repair's slew buffer ``eco_slew_18856`` sees
+  334 ps of transition at SS in both modes (limit 320 ps).
+* goals: 264 nets rerouted against the ECO's target of 250.
+
+.. list-table:: Sign-off figures, release 1.0 against run 19's ECO (estimates, typical-only macro views)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.0 (run 14)
+     - ECO (run 19)
+   * - setup, func, SS
+     - +1.95 ps
+     - +3.77 ps
+   * - hold, func and shift, FF
+     - +2.09 ps
+     - +3.96 ps
+   * - hold, func, SS
+     - +11.1 ps
+     - +14.1 ps
+   * - setup, shift, SS
+     - +868.3 ps
+     - +871.9 ps
+   * - cells added, removed, resized, moved
+     -
+     - 99, 46, 11, 0
+   * - nets rerouted (sign-off's count)
+     -
+     - 264
+   * - power at TT, workload
+     - 80.7 mW
+     - 80.8 mW
+   * - placed cells
+     - 54,766
+     - 54,819
+
+Own checks of run 19 on the ECO's database: the reset-domain check (fails on
+release 1.0's netlist with its crossings listed, as expected), conformance,
+Vt mix, clock report, four-state simulation of the RTL and of the netlist, the
+view read-back (GDS, netlist, Liberty, SDC) and the abstract check passed. The
+scan shift simulation failed: it ran past its 600 s time-out after 2,000 of
+2,820 shift edges, while a second sign-off run shared the machine. The
+timing-model comparison, the fault scripts and the Murphi models did not run,
+since the run was stopped during the model comparison to free the machine.
+No ``signoff run --release`` ran.
+
+Next, not yet run: the router's own check (``drt::check_drc`` over the die)
+after each held route, against the same check on release 1.0's final database
+(298 markers there; that database passed the sign-off's routing check);
+every net of a new marker is released and routed again, with a free route as
+the last round. Commit d52c14f adds it to the ECO script; it has not completed a run.

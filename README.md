@@ -38,10 +38,9 @@ limits.
 
 Release 1.1 is release 1.0 with a functional ECO for the reset-domain crossings
 between the core reset `rst_n` and the APB reset `presetn`. It is not yet
-released: the ECO is built and judged in the working build (run 17), but the
-clean-checkout `make signoff` and the two `signoff run --release` runs that cut
-a release have not run on the current script (a first attempt on c464b8a
-stopped in the ECO's route; see the run list). `rtl/`, `tb/` and the flow's
+released: the clean-checkout `make signoff` of commit 263f5bf (run 19) gave
+SIGNOFF PASS for release 1.0's configuration but SIGNOFF FAIL for the ECO's,
+and no `signoff run --release` has run on the ECO. `rtl/`, `tb/` and the flow's
 stage scripts stay as released in 1.0, and two clean checkouts on a new
 machine, of c040102 and of 0a9fa18, rebuilt release 1.0's synthesized netlist
 and its placed, clock-tree, routed and final databases byte for byte (run
@@ -58,42 +57,54 @@ and the snapshot registers through the counters from `counter_reset_n` and
 `event_q`, and through `status_q`, from `rst_n`. It passes on the ECO's
 synthesized netlist with one crossing left and allowed with its reason
 (`cfg_q` reading `send_ctrl`). Its fault script plants a crossing and sees it
-fail. (Runs 15 and 16; not rerun on the new machine.)
+fail. (Runs 15 and 16; in run 19, on the new machine, release 1.0's netlist
+failed with the same 3 crossings and the ECO's passed with 1 crossing
+allowed.)
 
-Run 17 carries the fixes for run 16's two sign-off failures. Each new register
-joins the clock leaf of its own clock nearest to its place (the two
-`u_counter_reset` stages now sit 12.1 and 4.6 um from their leaf drivers,
-against about 110 um in run 16). The detailed route holds every wire that the
-ECO did not release, so that the router moves no other net; where a held wire
-crossed a new route (2 shorts in the edit), the next round released those two
-nets only. A last step swaps Vt on the repaired database's own extraction,
-since the repair before the route had left setup at -13.7 ps.
+Run 19 is the latest ECO judged in full: `make signoff THREADS=8` of commit
+263f5bf in a clean clone (its release 1.0 stages up to date by content, the
+ECO's build folder empty). Release 1.0's configuration gave SIGNOFF PASS with
+29 checks. The ECO's configuration gave SIGNOFF FAIL: 26 checks passed, LVS,
+frozen, slack, equivalence, gate-level simulation, crossings, bench, coverage,
+mutants, power and record among them; routing, DRC, electrical and goals
+failed.
 
-| Figure | Release 1.0 (run 14) | ECO (run 17) |
+| Figure | Release 1.0 (run 14) | ECO (run 19, sign-off) |
 |---|---|---|
-| Setup at SS, func (ECO's own extraction) | +1.95 ps | -13.7 ps after the repair; the setup step's +4.0 ps does not count, as that step left 27 nets unrouted |
-| Hold at FF, func and shift | +2.1 ps | +2.1 ps after the repair (-9.5 ps at FF after the setup step, on its unrouted nets) |
+| Setup at SS, func | +1.95 ps | +3.77 ps |
+| Hold at FF, func and shift | +2.09 ps | +3.96 ps |
 | Scan shift setup at SS | +868.3 ps | +871.9 ps |
-| Cells added, removed, resized, moved | | 97 (30 synchronizer flops, 60 patch gates, 2 slew buffers, 5 hold buffers), 46, 13 (2 master swaps, 11 Vt swaps), 0 |
-| Nets rerouted (the ECO's own count) | | 176 distinct (168 in the edit, 14 in the repair) |
-| Synthesized cells | 51,317 | 50,095 (ABC maps the patched design again) |
+| Cells added, removed, resized, moved | | 99 (30 synchronizer flops, 60 patch gates, 2 slew buffers, 7 hold buffers), 46, 11, 0 |
+| Nets rerouted (sign-off's count) | | 264, against the target of 250 (fails) |
+| Router violations, DRC markers judged | 0, 0 | 11, 1 (fail) |
+| Worst transition at SS | within 320 ps | 334 ps at `eco_slew_18856/A` (fails) |
+| Power at TT, workload | 80.7 mW | 80.8 mW |
 
-Run 17 is not closed, and the sign-off command has not judged it; run 16's
-sign-off (SIGNOFF FAIL on clocks and goals, 27 checks passed) is the latest on
-an ECO database. The ECO's own figures show what the two fixes were for: no
-new register stands more than 12.2 um from its leaf driver, and the router
-moved no held wire (176 distinct nets rerouted, against run 16's 254 counted by
-sign-off and the target of 250). But setup now fails: the repair before the
-route judged setup on the edit's parasitics and ended at -13.7 ps at SS on
-`u_streams.pass_stride[7]` after its route. The setup step added for it
-(Vt swaps on the repaired database's own extraction) reached +4.0 ps, but its
-`global_route -end_incremental` left 27 multi-pin nets without wires (read on
-`build/reset_crossing/eco/tpe.odb`; `repaired.odb` has none), so its timing is
-not valid and its database must not be used. Next: swap Vt without the global
-router's incremental mode (the crash that it was added for must be avoided
-another way), check every net's wire after each step, and then run the
-sign-off and the release runs. Timing rests on the typical-only macro views
-and is an estimate.
+Timing and power rest on the typical-only macro views and are estimates.
+
+What limits it:
+- Routing and DRC: the ECO's detailed route holds every wire that it did not
+  release, so that the router moves no other net. A held wire is fixed for the
+  router, which reports no violation between it and a new wire or cell. Run
+  18's sign-off found 17 LVS shorts between held M2 wires and the new
+  flops' own M2; 263f5bf releases every net whose wire lies on or beside a
+  changed cell's shapes, and run 19's LVS is clean. The 11 router
+  violations left (corner spacing and end-of-line between held and new
+  wires) are what d52c14f addresses: after each held route the router's own
+  check runs over the die, and every net of a marker that release 1.0's
+  database does not have is routed again. That script has not completed a
+  run.
+- Goals: each such release adds rerouted nets. Run 16 (every wire free) gave
+  254, run 19 (held wires, 32 nets released beside new cells) 264, against
+  the target of 250 derived from the patch's difference before the ECO ran.
+- Electrical: the repair's slew buffer on an overloaded net still sees 334 ps
+  at its input.
+- Own checks on run 19's database: the reset-domain check, conformance, Vt
+  mix, clock report, four-state simulation and the view and abstract checks
+  passed; the scan shift simulation failed on its 600 s time-out after 2,000
+  of 2,820 edges, while a second sign-off run shared the machine; the timing
+  model comparison, the fault scripts and the Murphi models did not run.
+- No `signoff run --release` ran on the ECO. See the run list, runs 18 and 19.
 
 ## Targets and results
 
@@ -144,10 +155,13 @@ Murphi models and the view checks pass, the timing models' comparison with the
 block's own timing included. `signoff/pending` is empty. The block is signed
 off.
 
-Open: release 1.1, the reset-domain ECO (see above). Run 17's database has not
-been judged by the sign-off command in full (its setup step left 27 nets unrouted, and its repair fails setup by 13.7 ps), the views, fault
-scripts and Murphi models have not run on it, and the release runs have not
-run on the current script. The weaknesses below are known and not fixed.
+Open: release 1.1, the reset-domain ECO (see above). Its latest sign-off (run
+19, commit 263f5bf) fails on routing (11 router violations), DRC (1 marker),
+electrical (one transition of 334 ps) and goals (264 nets rerouted against
+250); its scan shift simulation timed out, and the fault scripts, the Murphi
+models and the release runs have not run on it. The README's other figures
+come from run 14 (commit c040102). The weaknesses below are known and not
+fixed.
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The
 kit has no antenna rules, so the sign-off's antenna check has nothing to judge.
