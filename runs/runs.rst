@@ -996,7 +996,9 @@ Run 18 is ``ECO_FROM=setup make eco THREADS=8`` in the working build on run
 17's repaired database, then the final stage and ``signoff run
 signoff/tpe_eco.toml -j 6``. The setup step swapped 8 cells to SL (registers
 excluded), and the ECO's own extraction gave func setup +3.7 ps at SS and hold
-+2.1 ps at FF, every net wired. The sign-off run gave SIGNOFF FAIL with 27
++2.1 ps at FF, every net wired. Sign-off's figures: setup +3.70 ps, hold
++2.09 ps, 97 cells added, 46 removed, 0 moved, 230 nets rerouted (goal 250
+met). The sign-off run gave SIGNOFF FAIL with 27
 checks passed (slack 42 of 42 items, frozen, equiv, crossings, electrical,
 bench, coverage, mutants, record and goals among them) and three failed:
 

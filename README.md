@@ -94,9 +94,11 @@ What limits it:
   check runs over the die, and every net of a marker that release 1.0's
   database does not have is routed again. That script has not completed a
   run.
-- Goals: each such release adds rerouted nets. Run 16 (every wire free) gave
-  254, run 19 (held wires, 32 nets released beside new cells) 264, against
-  the target of 250 derived from the patch's difference before the ECO ran.
+- Goals: each such release adds rerouted nets. By the sign-off's count, run
+  16 (every wire free) rerouted 254 nets, run 18 (held wires, with the LVS
+  shorts) 230 and run 19 (held wires, 32 nets released beside new cells)
+  264, against the target of 250 derived from the patch's difference before
+  the ECO ran.
 - Electrical: the repair's slew buffer on an overloaded net still sees 334 ps
   at its input.
 - Own checks on run 19's database: the reset-domain check, conformance, Vt
