@@ -1099,4 +1099,13 @@ Next, not yet run: the router's own check (``drt::check_drc`` over the die)
 after each held route, against the same check on release 1.0's final database
 (298 markers there; that database passed the sign-off's routing check);
 every net of a new marker is released and routed again, with a free route as
-the last round. Commit d52c14f adds it to the ECO script; it has not completed a run.
+the last round. Commit d52c14f adds it to the ECO script. Its first run, ``make eco
+THREADS=8`` in the working build, found 298 markers on release 1.0's final
+database; the edit's held route left 2 violations, with 198 nets released
+and 1 changed beyond them, and the check found 15 markers on the edit's
+routed database that release 1.0 does not have (on ``net6753``,
+``eco_net_2``/``u_staging.data_read_data[459]``, ``clknet_leaf_8_clk_regs``,
+``test_mode``/``clknet_leaf_1_pclk`` and five more pairs). The second round
+then stopped on a Tcl error: the session script's copy of
+``eco_release_violation_nets`` had lost its default argument. The next commit
+passes the argument explicitly; the ECO has not run again.

@@ -92,8 +92,9 @@ What limits it:
   violations left (corner spacing and end-of-line between held and new
   wires) are what d52c14f addresses: after each held route the router's own
   check runs over the die, and every net of a marker that release 1.0's
-  database does not have is routed again. That script has not completed a
-  run.
+  database does not have is routed again. Its first run found 15 such
+  markers after the edit's route and then stopped on a script error in its
+  second round (fixed, not rerun).
 - Goals: each such release adds rerouted nets. By the sign-off's count, run
   16 (every wire free) rerouted 254 nets, run 18 (held wires, with the LVS
   shorts) 230 and run 19 (held wires, 32 nets released beside new cells)
