@@ -7,7 +7,9 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 work=${WORK:-$build/checks/scan}
 chains=${CHAINS:-$build/place/scan_chains.txt}
-time_limit=${TIME_LIMIT:-600}
+# The simulation of the ECO's netlist took 838 s on this machine with one sign-off run beside it
+# (run 20), and ran past the earlier 600 s limit in runs 19 and 20: 1800 s leaves twice the room
+time_limit=${TIME_LIMIT:-1800}
 
 fail() {
   echo "scan: FAIL: $*"

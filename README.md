@@ -38,9 +38,10 @@ limits.
 
 Release 1.1 is release 1.0 with a functional ECO for the reset-domain crossings
 between the core reset `rst_n` and the APB reset `presetn`. It is not yet
-released: the clean-checkout `make signoff` of commit 263f5bf (run 19) gave
-SIGNOFF PASS for release 1.0's configuration but SIGNOFF FAIL for the ECO's,
-and no `signoff run --release` has run on the ECO. `rtl/`, `tb/` and the flow's
+released. Run 20, `make eco` of commit fb5ca29 in the working build, gave
+SIGNOFF FAIL for the ECO's configuration. One goal failed: 274 nets rerouted
+against 250. That goal now stands in `signoff/pending`. No clean-checkout
+`make signoff` and no `signoff run --release` has run on that commit. `rtl/`, `tb/` and the flow's
 stage scripts stay as released in 1.0, and two clean checkouts on a new
 machine, of c040102 and of 0a9fa18, rebuilt release 1.0's synthesized netlist
 and its placed, clock-tree, routed and final databases byte for byte (run
@@ -61,53 +62,59 @@ fail. (Runs 15 and 16; in run 19, on the new machine, release 1.0's netlist
 failed with the same 3 crossings and the ECO's passed with 1 crossing
 allowed.)
 
-Run 19 is the latest ECO judged in full: `make signoff THREADS=8` of commit
-263f5bf in a clean clone (its release 1.0 stages up to date by content, the
-ECO's build folder empty). Release 1.0's configuration gave SIGNOFF PASS with
-29 checks. The ECO's configuration gave SIGNOFF FAIL: 26 checks passed, LVS,
-frozen, slack, equivalence, gate-level simulation, crossings, bench, coverage,
-mutants, power and record among them; routing, DRC, electrical and goals
-failed.
+Run 20 is the latest ECO judged in full. It is `ECO_FROM=edit make eco
+THREADS=8` of commit fb5ca29 in the working build, then `signoff run
+signoff/tpe_eco.toml -j 8` and the own checks. The ECO's configuration gave
+SIGNOFF FAIL. 29 checks passed: routing, DRC, electrical, LVS, frozen, slack,
+equivalence, gate-level simulation, crossings, bench, coverage, mutants,
+power, IR drop and record among them. The goals check failed on
+nets_rerouted, which is now pending. Run 19, `make signoff` of commit
+263f5bf in a clean clone, gave SIGNOFF PASS for release 1.0's configuration
+(29 checks).
 
-| Figure | Release 1.0 (run 14) | ECO (run 19, sign-off) |
+| Figure | Release 1.0 (run 14) | ECO (run 20, sign-off) |
 |---|---|---|
-| Setup at SS, func | +1.95 ps | +3.77 ps |
-| Hold at FF, func and shift | +2.09 ps | +3.96 ps |
-| Scan shift setup at SS | +868.3 ps | +871.9 ps |
-| Cells added, removed, resized, moved | | 99 (30 synchronizer flops, 60 patch gates, 2 slew buffers, 7 hold buffers), 46, 11, 0 |
-| Nets rerouted (sign-off's count) | | 264, against the target of 250 (fails) |
-| Router violations, DRC markers judged | 0, 0 | 11, 1 (fail) |
-| Worst transition at SS | within 320 ps | 334 ps at `eco_slew_18856/A` (fails) |
+| Setup at SS, func | +1.95 ps | +3.69 ps |
+| Hold at FF, func and shift | +2.09 ps | +3.93 ps |
+| Scan shift setup at SS | +868.3 ps | +872.0 ps |
+| Cells added, removed, resized, moved | | 99 (30 synchronizer flops, 60 patch gates, 3 slew buffers, 6 hold buffers), 46, 12, 0 |
+| Nets rerouted (sign-off's count) | | 274, against the target of 250 (fails, pending) |
+| Router violations, DRC markers judged | 0, 0 | 0, 0 |
+| Worst transition at SS | within 320 ps | within 320 ps (electrical passes) |
 | Power at TT, workload | 80.7 mW | 80.8 mW |
 
 Timing and power rest on the typical-only macro views and are estimates.
 
 What limits it:
-- Routing and DRC: the ECO's detailed route holds every wire that it did not
-  release, so that the router moves no other net. A held wire is fixed for the
-  router, which reports no violation between it and a new wire or cell. Run
-  18's sign-off found 17 LVS shorts between held M2 wires and the new
-  flops' own M2; 263f5bf releases every net whose wire lies on or beside a
-  changed cell's shapes, and run 19's LVS is clean. The 11 router
-  violations left (corner spacing and end-of-line between held and new
-  wires) are what d52c14f addresses: after each held route the router's own
-  check runs over the die, and every net of a marker that release 1.0's
-  database does not have is routed again. Its first run found 15 such
-  markers after the edit's route and then stopped on a script error in its
-  second round (fixed, not rerun).
-- Goals: each such release adds rerouted nets. By the sign-off's count, run
-  16 (every wire free) rerouted 254 nets, run 18 (held wires, with the LVS
-  shorts) 230 and run 19 (held wires, 32 nets released beside new cells)
-  264, against the target of 250 derived from the patch's difference before
-  the ECO ran.
-- Electrical: the repair's slew buffer on an overloaded net still sees 334 ps
-  at its input.
-- Own checks on run 19's database: the reset-domain check, conformance, Vt
-  mix, clock report, four-state simulation and the view and abstract checks
-  passed; the scan shift simulation failed on its 600 s time-out after 2,000
-  of 2,820 edges, while a second sign-off run shared the machine; the timing
-  model comparison, the fault scripts and the Murphi models did not run.
-- No `signoff run --release` ran on the ECO. See the run list, runs 18 and 19.
+- Goals: by sign-off's count, the ECO reroutes 274 nets, against a target of
+  250 written before the ECO ran. The target counted the nets of added cells
+  and changed pins. A clean route also reroutes two more kinds of net:
+  - untouched nets whose wires lie on or beside the new cells (32 in the
+    edit). Without them, run 18's sign-off found 17 LVS shorts;
+  - the nets of markers that the router's own check finds after each held
+    route, between two nets and absent from release 1.0 (8 more in the
+    edit's rounds, 9 in the repair's). Without them, run 19's sign-off found
+    11 router violations.
+
+  Three routing approaches missed the target: every wire free (run 16, 254),
+  held wires (run 18, 230, with the LVS shorts) and held wires with these
+  nets routed again (run 19, 264; run 20, 274). The goal stands in
+  `signoff/pending` with the figure of run 20, the one ECO database that
+  passes every other check.
+- One router-check marker between two nets is left. It is an M2 corner
+  between the access vias of the adjacent pins B2 (`_08149_`) and B1
+  (`net3736`) of cell `_52194_`. Both nets were routed again twice, and the
+  router reported no violation each time. Sign-off's routing and DRC checks
+  judged no marker there.
+- Own checks on run 20's database:
+  - passed: the reset-domain check (release 1.0's netlist failed, as it
+    must), conformance, Vt mix, clock report, four-state simulation of the
+    RTL and the netlist, and the scan shift simulation through all eight
+    chains (838 s; its time-out is now 1,800 s, after it ran past 600 s in
+    runs 19 and 20);
+  - not run: the fault scripts and the Murphi models.
+- Not yet run on fb5ca29: a clean-checkout `make signoff` and `signoff run
+  --release` on either configuration. See the run list, runs 19 and 20.
 
 ## Targets and results
 
@@ -155,14 +162,13 @@ conformance report is at zero on all three rules, and the clock report, the Vt
 count, the scan shift simulation through all eight chains, the four-state
 simulation of the RTL and of the final netlist, the nine fault scripts, both
 Murphi models and the view checks pass, the timing models' comparison with the
-block's own timing included. `signoff/pending` is empty. The block is signed
-off.
+block's own timing included. No row of `signoff/pending` concerns release 1.0's
+configuration. The block is signed off.
 
 Open: release 1.1, the reset-domain ECO (see above). Its latest sign-off (run
-19, commit 263f5bf) fails on routing (11 router violations), DRC (1 marker),
-electrical (one transition of 334 ps) and goals (264 nets rerouted against
-250); its scan shift simulation timed out, and the fault scripts, the Murphi
-models and the release runs have not run on it. The README's other figures
+20, commit fb5ca29) fails only on the goal nets_rerouted (274 against 250),
+which is listed in `signoff/pending`. The fault scripts, the Murphi models, a
+clean-checkout `make signoff` and the release runs have not run on it. The README's other figures
 come from run 14 (commit c040102). The weaknesses below are known and not
 fixed.
 
