@@ -1229,6 +1229,11 @@ Own checks of run 20 on the ECO's database, in the working build:
   chains in 838 s.
 * The script's default limit is now 1,800 s, with that reason.
 
-The view checks ran after sign-off (see below). The fault scripts and the
-Murphi models did not run. No clean-checkout ``make signoff`` and no
+``make check-views`` started while the sign-off run was still writing its
+report. Its view check failed on one item: no sign-off report yet, so the
+GDS that LVS judged was unknown. The abstract check passed, and so did the
+timing-model comparison: within 12.0 ps of the block at every port, at all
+three corners. The view check, run again once the report was written,
+passed: the GDS is the file that the sign-off run judged. The fault scripts
+and the Murphi models did not run. No clean-checkout ``make signoff`` and no
 ``signoff run --release`` has run on fb5ca29.

@@ -111,7 +111,7 @@ What limits it:
     must), conformance, Vt mix, clock report, four-state simulation of the
     RTL and the netlist, and the scan shift simulation through all eight
     chains (838 s; its time-out is now 1,800 s, after it ran past 600 s in
-    runs 19 and 20);
+    runs 19 and 20), and the view, abstract and timing-model checks;
   - not run: the fault scripts and the Murphi models.
 - Not yet run on fb5ca29: a clean-checkout `make signoff` and `signoff run
   --release` on either configuration. See the run list, runs 19 and 20.
