@@ -304,7 +304,8 @@ With S = 0 the entry translates one page. With S = 1 it uses the PCIe size
 encoding. When address[12] upward holds k ones followed by a zero, the entry
 covers 2^(k+1) pages, naturally aligned in VA and PA. Its PA base is the address
 with those k ones and the zero above them cleared, and VA page v maps to PA page
-base | (v & (2^(k+1) - 1)).
+base | (v & (2^(k+1) - 1)). With every bit of address[51:12] set, the PA base is
+0 and VA page v maps to PA page v & (2^40 - 1).
 
 Invalidation request (``inval_req_data``):
 
@@ -387,8 +388,9 @@ size.
 Without contention a request accepted in cycle c has its response handshake in
 cycle c + 5. This holds for hits and misses alike, and for lookups that are not
 looked up, which pass through the same pipeline. Contention means an older
-response waiting, or ``lookup_rsp_ready`` low. The limit for an uncontended hit
-is 6 cycles.
+response waiting, or ``lookup_rsp_ready`` low. A response is offered from cycle
+c + 5, or from the cycle after the older response's handshake if that is later.
+The limit for an uncontended hit is 6 cycles.
 
 Stream training
 ===============
@@ -401,8 +403,9 @@ last page, a class (none, sequential, or a stride value), a 2-bit confidence and
 a prefetch pointer.
 
 A request matches an entry when the entry is valid, the keys are equal, and the
-request's 2 MB region is the last page's region or the one above it. When two
-entries match, the lower index wins. With d = page - last, the step is:
+request's 2 MB region is the last page's region or the one above it. The top
+region has none above it. When two entries match, the lower index wins. With
+d = page - last, the step is:
 
 * none, when d = 0. Only the recency changes.
 * sequential, when d > 0 and granule(page) - granule(last) is 0 or 1. A forward
@@ -416,7 +419,8 @@ becomes the request's page.
 
 A request that matches nothing replaces an entry with its key, last = page,
 class none and confidence 0. Invalid entries are used first, the lowest index
-among them. Otherwise the least recently used entry is replaced.
+among them. Otherwise the least recently used entry is replaced. An entry is
+used by each request that matches or replaces it.
 
 Prefetch requests
 =================
@@ -435,6 +439,8 @@ the issue queue as follows.
 For example, with the reset values a stream of pages 0, 1, 2 is confident after
 its third request. It then passes the granules with bases 8 and 16. When its last
 page reaches 8 it passes base 24, and so on. Each range is passed once.
+
+Page and granule numbers wrap at the ends of the VA space.
 
 At most one range per cycle is passed, chosen round-robin among the streams
 that have one. Strided ranges need CTRL.STRIDE_ENABLE. When
@@ -913,7 +919,9 @@ never in HITS. A sweep adds 256 to SWEEP_CYCLES.
 
 CTRL reaches the core through a toggle handshake that repeats without pause, so
 the core uses a value written to CTRL within 10 ``pclk`` cycles of the write,
-and within the same time after either reset ends. A snapshot request travels on
+and within the same time after either reset ends. ``pclk`` may stop while
+``presetn`` is high. The core keeps the CTRL it last received, and transfers
+resume when ``pclk`` runs again. A snapshot request travels on
 the same handshake. The core copies all eight counters and the status in one
 cycle, and the APB side takes the copies when the acknowledge returns, which
 clears SNAPSHOT_BUSY. A snapshot request while SNAPSHOT_BUSY is 1 is ignored.

@@ -229,30 +229,33 @@ prefetch request register near the east edge is loaded, and the request is
 offered from a + 2. Allocation waits while that register holds a request that is not being
 accepted.
 
-.. list-table:: Install (beat accepted in cycle b, no waiting)
+.. list-table:: Install (beat accepted in cycle a, no waiting)
    :header-rows: 1
    :widths: 10 12 58
 
    * - Cycle
      - Stage
      - Action
-   * - b
+   * - a
      - accept
+     - handshake, beat registered at the port
+   * - a + 1
+     - write
      - beat written into the completion buffer
-   * - b + 1
+   * - a + 2
      - I0
      - oldest beat read from the buffer
-   * - b + 2
+   * - a + 3
      - I1
      - tracker entry read by index, tag and data words formed
-   * - b + 3
+   * - a + 4
      - I2
      - tag-macro grant, kill mask read again, trim or drop, victim chosen, tag
        written, valid flop set, tracker entry freed on the last beat
-   * - b + 4
+   * - a + 5
      - I3
      - wait for the data slot
-   * - b + 5
+   * - a + 6
      - I4
      - data word written into the victim's data macro
 
@@ -317,9 +320,9 @@ A tracker entry is held from its allocation until its last beat reaches I2. At
 one request every two cycles, the 24 entries cover 48 cycles. One request every
 two cycles is therefore sustained only while the ATS round trip (allocation to
 acceptance of the last beat, including the two issue cycles) plus the install
-time (acceptance to I2, 3 cycles when nothing waits) stays under 48 cycles. The
+time (acceptance to I2, 4 cycles when nothing waits) stays under 48 cycles. The
 workload returns single-beat completions within 40 cycles of the request, which
-gives 2 + 40 + 3 = 45 cycles. A sweep stops installs for 256 cycles, so the
+gives 2 + 40 + 4 = 46 cycles. A sweep stops installs for 256 cycles, so the
 tracker fills and prefetching pauses during it. The prefetch figure is therefore
 measured without a sweep in its window.
 

@@ -238,6 +238,10 @@ These were found by reasoning, probes or tests, and are not fixed.
   analysis on annotated delays, which lose the least delay of state-dependent
   cell arcs; how much of the 8.5 ps that accounts for was not measured. The
   models were compared in func mode only.
+- The hand-off shift SDC leaves the flops behind clock gates untimed in
+  OpenSTA (12,507 unconstrained endpoints, run 12) unless the gates' 1,001
+  test-enable pins are held at 0, as the flow's own shift timing does
+  (integration notes, Known limitations).
 - The four-state simulation uses the behavioural macro models, in which an
   unknown chip or write enable skips the access instead of making the read
   data or the memory unknown.
