@@ -45,7 +45,8 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
-# Scan enable and test mode come from the same tester clock as the chains and get the same 2000 ps
+# The case analysis above holds scan enable and test mode constant, so these delays time no path
+# in this mode. They keep every input port under a delay.
 set_input_delay {*}$core -max 2000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
@@ -67,7 +68,8 @@ set_input_delay {*}$core -min 0 [get_ports {inval_req_valid inval_req_data[*] in
 set_output_delay {*}$core -max 560 [get_ports {inval_req_ready inval_cpl_valid inval_cpl_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {inval_req_ready inval_cpl_valid inval_cpl_data[*]}]
 
-# APB gets 1000 ps each way, so that the reset bypass from presetn to apb_pready fits the reset bound below
+# APB gets 1000 ps each way. The case analysis above holds presetn high, so the path from presetn
+# to apb_pready is not timed in this mode.
 set_input_delay {*}$apb -max 1000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$apb -max 1000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]

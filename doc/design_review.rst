@@ -12,8 +12,9 @@ release 1.0's netlist, and rows C4 to C7 come from one reviewer who had no part
 in the fix. The reviewer read the requirements, the plan, the Interface
 specification, the proposed fix and its first patch before the ECO was built,
 and worked cases through them in small simulations of the reset logic, with late
-flop outputs deposited by hand. C4 and C6 changed the patch. Each row
-gives the failing case, its severity, the fix, and the test or run that covers
+flop outputs deposited by hand. C4 and C6 changed the patch. Row D1 is a
+fault of the patched design that snapshot copies taken under traffic showed.
+Each row gives the failing case, its severity, the fix, and the test or run that covers
 it. A check that has not run yet is marked planned. You select a bench run with
 its ``+test=`` argument.
 
@@ -244,8 +245,9 @@ its ``+test=`` argument.
        synchronizers' pattern
      - medium
      - Not changed. They are synchronizer stages and stay out of the chains by
-       the plan's rule, and the ECO leaves the released chains as they are. A
-       full rebuild from the patched RTL must first extend the flow's pattern
+       the plan's rule, and the ECO changes the released chains only where
+       its patch removes a register. A full rebuild from the patched RTL must
+       first extend the flow's pattern
      - scan shift simulation of the ECO's netlist through every chain
    * - C6
      - ``rst_n`` releases. ``status_q`` clears from ``counter_reset_n``, which
@@ -262,6 +264,19 @@ its ``+test=`` argument.
      - low
      - The Interface specification says so under Resets
      - text only
+   * - D1
+     - A snapshot copies counters and STATUS[6:1] of different ``clk`` edges.
+       The events reach their synchronizers through none to two registers,
+       so SWEEP_CYCLES counts at the third edge and STREAM_UPDATES at the
+       fifth, and TRACKER_USED leaves out a range in the cycle its index is
+       taken
+     - medium
+     - Every event passes exactly one register before its synchronizer, and
+       the status one more, as the counters stand one register behind their
+       events. TRACKER_USED adds the index taken in the cycle before to the
+       count of valid entries
+     - bench run ``+test=snapshot_edge``, which fails on the patch without
+       the fix
 
 The review also corrected the outline arithmetic. At 180 x 120 um the
 utilization is 57.8%, and 56% gives about 183 x 122 um. The first synthesis

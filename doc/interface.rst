@@ -766,8 +766,8 @@ the table says so.
        undefined, while every unit that reads it is held in reset. The
        transfer completes on the APB side, and the first transfer after
        release brings CTRL again
-     - A copy taken at edges 1 to 4 holds every counter as it stood at the
-       edge before the copy, with no count cleared. A copy at edge 5 holds
+     - A copy taken at edges 1 to 4 holds the counts that the Registers
+       section gives, with no count cleared. A copy at edge 5 holds
        either those counts or 0 in every counter. A copy from edge 6 until
        release reads 0 in every counter. STATUS[6:1] follows the same edges,
        except that at edge 5 each bit reads its value from before the reset
@@ -784,12 +784,10 @@ the table says so.
 With both resets asserted, each part follows the reset that clears it, and the
 core's copy of CTRL holds the reset value from edge 2 of ``rst_n``. The
 counters clear at the fourth edge after ``rst_n`` asserts because their clear
-and their events each pass a two-stage synchronizer and one register. For the
-same reason an event counts three edges after its handshake, and counting
-resumes with the first event after release, so no event is lost or counted
-twice. Release 1.0 cleared the counters at edge 2, copied them without the
-synchronizers and could leave the core's copy of CTRL a mixture of old and new
-bits when ``presetn`` asserted in the capture cycle.
+passes a two-stage synchronizer and one register. Every event passes one
+register and a two-stage synchronizer, so it counts three edges after its
+handshake, and counting resumes with the first event after release. No event
+is lost or counted twice.
 
 Registers
 =========
@@ -932,7 +930,9 @@ through a synchronizer on ``clk``, so ``clk`` must also run while ``presetn``
 is asserted. ``rst_n`` clears the counters and the core copy of CTRL, but not
 the handshake, so a snapshot requested before or during a core reset completes
 in the usual time. The eight counter registers and STATUS[6:1] then read the
-values of exactly one ``clk`` edge, the one at which the core took the copy.
+values of exactly one ``clk`` edge. A copy that the core takes at edge E holds
+every event whose handshake or cycle ends at edge E - 4 or earlier, and
+STATUS[6:1] of the cycle that ends at edge E - 4.
 Which values a copy holds when ``rst_n`` asserts near it is given under Resets.
 A copy taken after release holds the counts since release. A core reset after
 the copy does not change what the APB side reads.
