@@ -154,7 +154,7 @@ signoff: final eco
 	$(MAKE) --no-print-directory rdc || status=1; \
 	$(MAKE) --no-print-directory reports BUILD=$(ECO_BUILD) || status=1; \
 	$(MAKE) --no-print-directory xcheck BUILD=$(ECO_BUILD) DESIGN=$(ECO_BUILD)/design.json || status=1; \
-	$(MAKE) --no-print-directory scan-sim BUILD=$(ECO_BUILD) CHAINS=$(BUILD)/place/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory scan-sim BUILD=$(ECO_BUILD) CHAINS=$(ECO_BUILD)/eco/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory faults || status=1; \
 	$(MAKE) --no-print-directory model || status=1; \

@@ -674,6 +674,11 @@ a scan mux in front of a second stage takes from the time that its first stage
 has to resolve, and the asynchronously cleared stages have no scan twin. No
 chain ends on a synchronizer's first stage. The macros are not scanned.
 
+The reset-domain ECO keeps the released chains. It takes each register that
+its patch removes out of its chain, so that the next flop shifts from the
+removed one's scan input, and writes its database's chain order for the scan
+shift simulation. Its new flops are all synchronizer stages.
+
 Verification
 ============
 

@@ -66,21 +66,25 @@ except = [
 ]
 reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets and removes 46 cells that the patch leaves without load: gates of the old cones, the 3 tie cells that held the old handshake synchronizer's D and set pins, and the repair buffers on the removed nets"
 
-# The ECO's own targets, from the patch's cell-level difference (make eco-synth, then the ECO's
-# netlist difference): 30 registers and 60 logic cells added, 39 cells left without load, and the
-# nets of the added cells and changed pins. Each bound allows for the timing repair of the new
-# paths: one hold buffer for each new register, and as many repair buffers again as dead cells.
+# The ECO's own targets, from the patches' cell-level difference (make eco-synth, then the ECO's
+# netlist difference): 30 registers and 64 logic cells added, 5 registers removed and 45 cells left
+# without load. Each cell bound allows for the timing repair of the new paths: one hold buffer for
+# each new register, and as many repair buffers again as removed cells. The net bound starts from
+# the 274 nets that the reset-domain patch alone rerouted in run 20, which counts the nets beside
+# new cells and of router-check markers that a clean route reroutes as well, and adds 26 for what
+# the snapshot patch adds: the nets of 4 more gates, the scan and data nets of the 5 removed
+# registers, the status adder and the changed sweep flag.
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 124
 
 [[goal]]
 figure = "cells_removed"
-max = 80
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 300
 
 [[goal]]
 figure = "cells_moved"

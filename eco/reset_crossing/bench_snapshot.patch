@@ -1,12 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -63,7 +63,8 @@
+@@ -63,7 +63,7 @@
        "+test=strides +seed=10",
        "+test=random +seed=11",
        "+test=snapshot_reset +seed=12",
 -      "+test=reset_crossing +seed=13"
-+      "+test=reset_crossing +seed=13",
-+      "+test=snapshot_edge +seed=13"
++      "+test=reset_crossing+snapshot_edge +seed=13"
      ]
    },
    "spec": "doc/plan.rst",
@@ -359,7 +358,7 @@
    // Everything at once
  
    task automatic test_random();
-@@ -3781,6 +4064,8 @@
+@@ -3781,12 +4064,15 @@
      pages = new(longint'(seed));
      staging = new();
      count_history = new();
@@ -368,11 +367,25 @@
      streams = new(32);
      foreach (index_owner[i]) index_owner[i] = -1;
      key_pool = '{21'h10_0011, 21'h10_0122, 21'h1A_BC03, 21'h00_0011, 21'h1F_FF7E, 21'h10_0400};
-@@ -3832,6 +4117,12 @@
+     foreach (actors[i]) new_actor(i);
+     limit_us = (test_name == "snapshot_reset") ? 150.0 : 80.0;
+-    if (test_name inside {"reset_crossing", "ctrl_reset", "copy_reset"}) limit_us = 600.0;
++    if (test_name inside {"reset_crossing", "ctrl_reset", "copy_reset", "reset_crossing+snapshot_edge"})
++      limit_us = 600.0;
+     fork
+       begin
+         #(limit_us * 1000.0);
+@@ -3832,6 +4118,18 @@
        end
        "ctrl_reset": test_ctrl_reset();
        "copy_reset": test_copy_reset();
 +      "snapshot_edge": begin
++        snapshot_sweep_case();
++        snapshot_tracker_case();
++      end
++      "reset_crossing+snapshot_edge": begin
++        test_ctrl_reset();
++        test_copy_reset();
 +        snapshot_sweep_case();
 +        snapshot_tracker_case();
 +      end

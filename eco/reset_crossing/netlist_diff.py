@@ -465,6 +465,27 @@ def main():
     if len(rename) != len(new_free) or len(old_free) != len(new_free):
         progress("error: numbered registers left unmatched")
         return 1
+
+    # Pair an added register with a removed one of the same master and next state. Synthesis
+    # merges registers of one next state under one name, and a patch that removes the register
+    # that gave the name brings the others back under their own.
+    for _ in range(4):
+        old.simulate()
+        new.simulate(rename)
+        new_names = {rename.get(name, name): name for name in new.registers}
+        by_signature = {}
+        for name in sorted(set(old.registers) - set(new_names)):
+            by_signature.setdefault((old.cells[name][0], register_signature(old, name)), []).append(name)
+        paired = False
+        for name in sorted(set(new_names) - set(old.registers)):
+            instance = new_names[name]
+            candidates = by_signature.get((new.cells[instance][0], register_signature(new, instance)), [])
+            if len(candidates) == 1 and candidates[0] not in rename.values():
+                rename[instance] = candidates[0]
+                progress(f"register {instance} takes the place of {candidates[0]}, which has its next state")
+                paired = True
+        if not paired:
+            break
     old.simulate()
     new.simulate(rename)
     new_names = {rename.get(name, name): name for name in new.registers}
@@ -694,6 +715,10 @@ def main():
         stream.write("set eco_registers {\n")
         for name, master in new_flops:
             stream.write(f"  {{{{{name}}} {master} {{{clocks[name]}}}}}\n")
+        stream.write("}\n\n")
+        stream.write("set eco_removed {\n")
+        for name in removed:
+            stream.write(f"  {{{name}}}\n")
         stream.write("}\n\n")
         stream.write("set eco_swaps {\n")
         for name, (before, after) in sorted(swapped.items()):
