@@ -159,8 +159,9 @@ core's copy of the counters. The core takes the reset value of CTRL after
 ``presetn`` is released. The Interface specification lists what each unit
 keeps.
 
-A counter snapshot holds the counts of the ``clk`` edge at which the core
-captured them, and a ``rst_n`` reset never changes what the APB side copies.
+A counter snapshot holds the counts and STATUS[6:1] of one ``clk`` edge, four
+edges before the one at which the core captured them, and a ``rst_n`` reset
+never changes what the APB side copies.
 
 Port timing
 ===========

@@ -12,14 +12,21 @@ gds = "build/reset_crossing/final/tpe.gds"
 [frozen]
 start = "build/final/tpe.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The patch's new synchronizer flops join the clock tree, and the cells that it leaves without
-# load leave the placement (the ECO's report, build/reset_crossing/eco/eco_report.txt, lists them)
+# The patches' new synchronizer flops join the clock tree, and the registers that the patches
+# remove and the cells that they leave without load leave the placement (the ECO's report,
+# build/reset_crossing/eco/eco_report.txt, lists them)
 except = [
   "u_regs.g_event_sync[*].u_sync.stage*_reg", "u_regs.g_status_sync[*].u_sync.stage*_reg",
   "u_regs.u_counter_reset.u_sync.stage*_reg",
+  "u_regs.event_q[0]_reg",
+  "u_regs.event_q[1]_reg",
+  "u_regs.event_q[2]_reg",
+  "u_regs.event_q[4]_reg",
+  "u_regs.event_q[6]_reg",
   "u_handshake_reset.u_sync.stage1_reg_6478",
   "u_handshake_reset.u_sync.stage2_reg_6479",
   "u_handshake_reset.u_sync.stage1_reg_6477",
+  "_82625_",
   "_82580_",
   "_82563_",
   "place4103",
@@ -48,6 +55,11 @@ except = [
   "_73707_",
   "_73706_",
   "_82581_",
+  "_73703_",
+  "_73702_",
+  "_73700_",
+  "_73698_",
+  "_73694_",
   "_82474_",
   "place6086",
   "_82278_",
@@ -64,7 +76,7 @@ except = [
   "place6350",
   "place4778"
 ]
-reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets and removes 46 cells that the patch leaves without load: gates of the old cones, the 3 tie cells that held the old handshake synchronizer's D and set pins, and the repair buffers on the removed nets"
+reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets, and removes the 5 event registers that the snapshot patch drops from their scan chains and 52 cells that the patches leave without load: gates of the old cones, the 3 tie cells that held the old handshake synchronizer's D and set pins, and the repair buffers on the removed nets"
 
 # The ECO's own targets, from the patches' cell-level difference (make eco-synth, then the ECO's
 # netlist difference): 30 registers and 64 logic cells added, 5 registers removed and 45 cells left
