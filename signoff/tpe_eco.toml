@@ -18,6 +18,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_regs.g_event_sync[*].u_sync.stage*_reg", "u_regs.g_status_sync[*].u_sync.stage*_reg",
   "u_regs.u_counter_reset.u_sync.stage*_reg",
+  "u_regs.event_q[3]_reg", "u_regs.event_q[5]_reg", "u_staging.compare_valid_reg", "u_staging.data_valid_reg",
   "u_regs.event_q[0]_reg",
   "u_regs.event_q[1]_reg",
   "u_regs.event_q[2]_reg",
@@ -76,7 +77,7 @@ except = [
   "place6350",
   "place4778"
 ]
-reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets, and removes the 5 event registers that the snapshot patch drops from their scan chains and 52 cells that the patches leave without load: gates of the old cones, the 3 tie cells that held the old handshake synchronizer's D and set pins, and the repair buffers on the removed nets"
+reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets, gives event_q[3] and event_q[5] the names of the staging registers whose next states they hold (compare_valid and data_valid), and removes the 5 event registers that the snapshot patch drops from their scan chains and 52 cells that the patches leave without load: gates of the old cones, the 3 tie cells that held the old handshake synchronizer's D and set pins, and the repair buffers on the removed nets"
 
 # The ECO's own targets, from the patches' cell-level difference (make eco-synth, then the ECO's
 # netlist difference): 30 registers and 64 logic cells added, 5 registers removed and 45 cells left

@@ -468,7 +468,8 @@ def main():
 
     # Pair an added register with a removed one of the same master and next state. Synthesis
     # merges registers of one next state under one name, and a patch that removes the register
-    # that gave the name brings the others back under their own.
+    # that gave the name brings the others back under their own, which the database cell takes.
+    renamed = {}
     for _ in range(4):
         old.simulate()
         new.simulate(rename)
@@ -482,6 +483,7 @@ def main():
             candidates = by_signature.get((new.cells[instance][0], register_signature(new, instance)), [])
             if len(candidates) == 1 and candidates[0] not in rename.values():
                 rename[instance] = candidates[0]
+                renamed[candidates[0]] = instance
                 progress(f"register {instance} takes the place of {candidates[0]}, which has its next state")
                 paired = True
         if not paired:
@@ -715,6 +717,10 @@ def main():
         stream.write("set eco_registers {\n")
         for name, master in new_flops:
             stream.write(f"  {{{{{name}}} {master} {{{clocks[name]}}}}}\n")
+        stream.write("}\n\n")
+        stream.write("set eco_renamed {\n")
+        for name, instance in sorted(renamed.items()):
+            stream.write(f"  {{{{{name}}} {{{instance}}}}}\n")
         stream.write("}\n\n")
         stream.write("set eco_removed {\n")
         for name in removed:
