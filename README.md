@@ -120,8 +120,9 @@ Own checks on run 21's database:
   the rule's 1.0 um (1.022 and 1.187 um) and one run on no pin. The ECO
   script now puts a placement blockage under every clock trunk's wire below
   M6 while it places the new cells, and never routes a trunk again. Run 22,
-  that script's edit in a separate build folder, released no trunk, and was
-  cut off by the end of the session before its checks ran.
+  that script's edit in a separate build folder, released no trunk, and its
+  routed edit passed the conformance report before the route rounds; it was
+  cut off by the end of the session there.
 - not run on run 21's database: the view checks (`make check-views`), the
   fault scripts and the Murphi models.
 
