@@ -25,11 +25,11 @@ tpe_eco,core_area_um2,23963.9
 tpe_eco,die_area_um2,25557.2
 tpe_eco,excepted_endpoints,1202
 tpe_eco,exceptions,16
-tpe_eco,hold_slack_ns,0.002108
+tpe_eco,hold_slack_ns,0.002118
 tpe_eco,max_delays_ns,1.25
 tpe_eco,period_ns,1.25
-tpe_eco,power_mw,80.7471
-tpe_eco,setup_slack_ns,0.004544
+tpe_eco,power_mw,80.7472
+tpe_eco,setup_slack_ns,0.004175
 tpe_eco,synth_cells,50133
 tpe_eco,timed_endpoints,44385
-tpe_eco,wire_length_um,532338
+tpe_eco,wire_length_um,532334

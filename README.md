@@ -52,37 +52,30 @@ byte for byte (run list, run 21).
 
 ![ECO layout](runs/eco.png)
 
-The ECO's final database, run 21 (commit 6b5a2ad), cells only, in the colours
+The ECO's final database, run 24 (commit 891c538), cells only, in the colours
 of the picture above.
 
-Run 21 is `make eco THREADS=8` of commit 6b5a2ad in a new build folder, then
-`signoff run signoff/tpe_eco.toml -j 10 --record` and the own checks.
-The ECO's configuration gave SIGNOFF FAIL: 28 checks passed and one failed,
-rtl (runs/signoff_run21_eco.txt). The passed checks include slack in both
-modes at SS, TT and FF, electrical, routing (0 violations), DRC, LVS, frozen,
-equiv, crossings, gatesim, bench, coverage, mutants, power, IR drop and the
-goals, nets_rerouted at exactly its bound of 300. `signoff/pending` is empty.
+Run 24 is the ECO script of commit 891c538, run from its edit step in a
+separate folder and copied into the build folder, where `make eco
+THREADS=8` found the ECO stage up to date and ran the final stage; then
+`signoff run signoff/tpe_eco.toml -j 10 --record` and the own checks (run
+list, runs 23 and 24). The ECO's configuration gave SIGNOFF FAIL: 28 checks passed and one
+failed, goals, on nets_rerouted (306 nets against at most 300;
+runs/signoff_run24_eco.txt). The passed checks include slack in both modes
+at SS, TT and FF, electrical, routing (0 violations), DRC, LVS, frozen,
+equiv, rtl (with the renamed registers), crossings, gatesim, bench (the
+snapshot case included), coverage, mutants (survivors 20, 97 and 98, as in
+release 1.0), power, IR drop and the other goals. `signoff/pending` is
+empty. The ECO is not signed off.
 
-Why rtl fails: the netlist difference keeps two registers of release 1.0,
-`u_regs.event_q[3]_reg` and `u_regs.event_q[5]_reg`, because they hold the
-next states of staging's `compare_valid` and `data_valid`, which synthesis had
-merged into them. In the patched RTL `event_q[3]` and `event_q[5]` are wires
-of other functions, so the rtl check partners the database's registers by
-name with the wrong signals, and its random runs then differ at 1,546
-registers, 120 macro inputs and one output (points.txt of the check: only in
-the netlist `u_regs.event_q[3]_reg`, only in the RTL `u_staging.compare_valid`
-and `u_staging.data_valid`). equiv, against the resynthesized netlist, passes.
-The ECO script now gives such a register its new name, and the chain order
-follows; that change has not yet run through sign-off.
-
-| Figure | Release 1.0 (run 14) | ECO (run 21, sign-off) |
+| Figure | Release 1.0 (run 14) | ECO (run 24, sign-off) |
 |---|---|---|
-| Setup at SS, func | +1.95 ps | +4.54 ps |
-| Hold at FF, func and shift | +2.09 ps | +2.11 ps |
+| Setup at SS, func | +1.95 ps | +4.18 ps |
+| Hold at FF, func and shift | +2.09 ps | +2.12 ps |
 | Hold at SS | +11.1 ps | +11.1 ps |
-| Scan shift setup at SS | +868.3 ps | +872.1 ps |
-| Cells added, removed, resized, moved | | 101 (30 synchronizer flops, 64 patch gates, 2 slew and 5 hold buffers), 57 (5 event registers, 52 cells without load), 6, 0 |
-| Nets rerouted (sign-off's count) | | 300, against the target of 300 |
+| Scan shift setup at SS | +868.3 ps | +872.7 ps |
+| Cells added, removed, resized, moved | | 101 (30 synchronizer flops, 64 patch gates, 2 slew and 5 hold buffers), 57 (5 event registers, 52 cells without load), 6, 0; 2 registers renamed |
+| Nets rerouted (sign-off's count) | | 306, against the target of 300 |
 | Router violations, DRC markers judged | 0, 0 | 0, 0 |
 | Worst transition at SS | within 320 ps | 303.6 ps (electrical passes) |
 | IR drop, VDD and VSS | 1.14%, 1.21% | 1.14%, 1.21% |
@@ -95,36 +88,47 @@ The ECO's cells, from its report: the edit added 30 synchronizer flops and 64
 patch gates, removed the 5 event registers that the snapshot patch drops
 (taken out of their scan chains, two of them through their chains' hold
 buffers) and 52 cells left without load, and swapped the masters of the
-handshake synchronizer's 2 stages. The repair added 2 slew buffers and 5 hold
-buffers and changed the Vt of 4 cells. No start cell moved. The targets in
+handshake synchronizer's 2 stages. It gave `u_regs.event_q[3]_reg` and
+`u_regs.event_q[5]_reg`, which hold the next states of staging's
+`compare_valid` and `data_valid`, those registers' names. The repair added 2
+slew buffers and 5 hold buffers and changed the Vt of 4 cells. No start cell
+moved, and no clock trunk was routed again. The targets in
 `signoff/tpe_eco.toml` were written before the ECO ran, from the patches'
 cell-level difference; the net target starts from run 20's 274 rerouted nets
 for the reset-domain patch alone.
+
+Why the goal fails: sign-off counts the nets whose routing differs from
+release 1.0's final database, 306 in run 24. By the DEF files that it wrote,
+these are the 101 nets that are new, the 57 that are gone and 148 nets of
+release 1.0 that the ECO routed again.
+Run 21 came to 300. In runs 23 and 24 the edit's route rounds routed again
+10 nets of release 1.0 that the edit had not touched, since router-check
+markers named them beside a new wire and a round routes both nets of such a
+marker. A try that routed only the new net
+and kept the old one held behind a keep-out left the same 6 M2 corner
+markers through two rounds (run list, run 24). The target was written before
+the ECO ran and stands as written.
 
 The project's reset-domain check (`make rdc`), which the sign-off command
 does not replace, fails on release 1.0's synthesized netlist with three
 crossings, as it must: the core's copy of CTRL (`u_regs.cfg_q`) from
 `presetn`, and the snapshot's counters and status from `rst_n`. It passes on
 the ECO's synthesized netlist with one crossing left and allowed with its
-reason (`cfg_q` reading `send_ctrl`), run 21 for both netlists. Its fault
-script plants a crossing and sees it fail; it did not run in run 21.
+reason (`cfg_q` reading `send_ctrl`), run 24 for both netlists. Its fault
+script plants a crossing and sees it fail (this session's `make faults`).
 
-Own checks on run 21's database:
-- passed: the reset-domain check, the Vt mix (12.4% SLVT of 54,810 cells),
-  the clock report, the four-state simulation of the patched RTL and of the
-  final netlist, the scan shift simulation through all eight chains in the
-  ECO's chain order, and the views were collected (`build/views`, release 1.1);
-- failed: conformance, with 13 segments off M6 and M7 on one clock trunk
-  (`clknet_5_5__leaf_clk`). The ECO's edit released that trunk with the nets
-  that it routes again, and the router laid two of its pin stubs longer than
-  the rule's 1.0 um (1.022 and 1.187 um) and one run on no pin. The ECO
-  script now puts a placement blockage under every clock trunk's wire below
-  M6 while it places the new cells, and never routes a trunk again. Run 22,
-  that script's edit in a separate build folder, released no trunk, and its
-  routed edit passed the conformance report before the route rounds; it was
-  cut off by the end of the session there.
-- not run on run 21's database: the view checks (`make check-views`), the
-  fault scripts and the Murphi models.
+Own checks on run 24's database, all passed: the conformance report (0 on
+all three rules), the Vt mix (12.4% SLVT of 54,810 cells), the clock report,
+the four-state simulation of the patched RTL and of the final netlist, the
+scan shift simulation through all eight chains in the ECO's chain order, and
+the reset-domain check. The view checks (`make check-views`) passed:
+the GDS and netlist against what sign-off judged, the abstract's pins and
+open reserved tracks, both SDC files, the early models, and the timing
+models against the block's own timing, within 12 ps at every port (largest
+optimism 8.4 ps, input hold at SS, `inval_req_valid`; an estimate). The fault scripts (10 of 10) and both Murphi
+models passed in the same session, before runs 23 and 24; the fault scripts
+plant their faults in copies of release 1.0's database and netlists and of
+run 21's hand-off views.
 
 Not yet run: a clean-checkout `make signoff` of the release commit and
 `signoff run --release` on either configuration.
@@ -179,13 +183,12 @@ block's own timing included. No row of `signoff/pending` concerns release 1.0's
 configuration. The block is signed off.
 
 Open: release 1.1, the reset-domain ECO with the snapshot fix (see above).
-Its latest sign-off (run 21, commit 6b5a2ad) fails only on the rtl check, by
-the names of two kept registers, and the conformance report fails on one
-clock trunk that the ECO routed again. The script fixes for both are
-committed and have not yet run through sign-off. The view checks, the fault
-scripts, the Murphi models, a clean-checkout `make signoff` and the release
-runs have not run on the ECO. The README's other figures come from run 14
-(commit c040102). The weaknesses below are known and not fixed.
+Its latest sign-off (run 24, commit 891c538) fails only the goal
+nets_rerouted, with 306 nets against the target of 300; every other check,
+rtl included, passes, and every own check and the view checks pass on its
+database. A clean-checkout `make signoff` and the release runs have not run
+on the ECO. The README's other figures come from run 14 (commit c040102).
+The weaknesses below are known and not fixed.
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The
 kit has no antenna rules, so the sign-off's antenna check has nothing to judge.
@@ -243,6 +246,11 @@ These were found by reasoning, probes or tests, and are not fixed.
   computes pin access again. Its count of the router's changes compares a
   checksum of each wire's codes, which also moves when a pin joins or leaves a
   routed net or a cell's Vt is swapped, without any wire moving.
+- The ECO's held route does not report the end-of-line and corner rules
+  between a held wire and a new one; only the router's check after each
+  round finds them, and the next round routes both nets again. A clock trunk
+  is never routed again: its marker's other net is routed behind a keep-out
+  of 0.1 um, which has cleared the one such marker that runs 23 and 24 met.
 - Staged contents near an invalidation are checked by the hit rule only, not
   exactly. Beats whose tag-write cycle no lookup probes are checked only
   indirectly.
