@@ -589,7 +589,7 @@ interface (estimates).
      - 6.4 / 4.5 / 3.4
 
 Where the figure is 0, the model is pessimistic at every port of the
-interface. Every figure is within 12 ps, the check's tolerance. What is left
+interface. Every figure is within 10 ps, the check's tolerance. What is left
 at the inputs is most likely the Liberty pin, which holds the wire behind a
 port as one capacitance, so your driver sees no wire resistance. The largest
 input figure is on ``inval_req_valid``, whose pin a BUFx2_ASAP7_75t_R drives

@@ -9,12 +9,12 @@ set work [file normalize [expr {[info exists ::env(WORK)] ? $::env(WORK) : "$bui
 set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
 set corners {slow SS typical TT fast FF}
 
-# The model may be optimistic by this much, in ps, at any port. A Liberty pin
-# holds the wire behind a port as one capacitance, so the wrapper's driver
-# sees no wire resistance and times its edge differently from the block,
-# clock pins included. On run 11 the inputs stayed within 11 ps at SS once
-# everything else matched, the worst on a port with a long wire.
-set tolerance 12.0
+# The model may be optimistic by this much, in ps, at any port: under one
+# percent of the 1250 ps clock period. A Liberty pin holds the wire behind a
+# port as one capacitance, so the wrapper's driver sees no wire resistance and
+# times its edge differently from the block, clock pins included; that
+# difference has to stay within the bound too.
+set tolerance 10.0
 
 # Interfaces by port name
 set interfaces {

@@ -82,11 +82,10 @@ reason = "the ECO adds 30 synchronizer flops on existing clk leaf nets, gives ev
 # The ECO's own targets, from the patches' cell-level difference (make eco-synth, then the ECO's
 # netlist difference): 30 registers and 64 logic cells added, 5 registers removed and 45 cells left
 # without load. Each cell bound allows for the timing repair of the new paths: one hold buffer for
-# each new register, and as many repair buffers again as removed cells. The net bound starts from
-# the 274 nets that the reset-domain patch alone rerouted in run 20, which counts the nets beside
-# new cells and of router-check markers that a clean route reroutes as well, and adds 26 for what
-# the snapshot patch adds: the nets of 4 more gates, the scan and data nets of the 5 removed
-# registers, the status adder and the changed sweep flag.
+# each new register, and as many repair buffers again as removed cells. The net bound is 250 for
+# the reset-domain patch, from the nets of its added cells and changed pins with the same allowance
+# for repair, and 26 for what the snapshot patch adds: the nets of 4 more gates, the scan and data
+# nets of the 5 removed registers, the status adder and the changed sweep flag.
 [[goal]]
 figure = "cells_added"
 max = 124
@@ -97,7 +96,7 @@ max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 276
 
 [[goal]]
 figure = "cells_moved"
