@@ -20,16 +20,16 @@ tpe_eco,bench_hit_latency_max,5
 tpe_eco,bench_lookups_per_kfree,1000
 tpe_eco,bench_prefetches_per_kcycle,500
 tpe_eco,bench_stream_updates_per_kcycle,1000
-tpe_eco,cell_area_um2,8800.37
+tpe_eco,cell_area_um2,8800.55
 tpe_eco,core_area_um2,23963.9
 tpe_eco,die_area_um2,25557.2
 tpe_eco,excepted_endpoints,1202
 tpe_eco,exceptions,16
-tpe_eco,hold_slack_ns,0.002118
+tpe_eco,hold_slack_ns,0.003212
 tpe_eco,max_delays_ns,1.25
 tpe_eco,period_ns,1.25
-tpe_eco,power_mw,80.7472
-tpe_eco,setup_slack_ns,0.004175
+tpe_eco,power_mw,80.7479
+tpe_eco,setup_slack_ns,0.003024
 tpe_eco,synth_cells,50133
 tpe_eco,timed_endpoints,44385
-tpe_eco,wire_length_um,532334
+tpe_eco,wire_length_um,532272

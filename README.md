@@ -52,35 +52,32 @@ byte for byte (run list, run 21).
 
 ![ECO layout](runs/eco.png)
 
-The ECO's final database, run 24 (commit 891c538), cells only, in the colours
+The ECO's final database, run 26 (commit a7b90e1), cells only, in the colours
 of the picture above.
 
-Run 24 is the ECO script of commit 891c538, run from its edit step in a
-separate folder and copied into the build folder, where `make eco
-THREADS=8` found the ECO stage up to date and ran the final stage; then
-`signoff run signoff/tpe_eco.toml -j 10 --record` and the own checks (run
-list, runs 23 and 24). The ECO's configuration gave SIGNOFF FAIL: 28 checks passed and one
-failed, goals, on nets_rerouted (306 nets against at most 300;
-runs/signoff_run24_eco.txt). The passed checks include slack in both modes
-at SS, TT and FF, electrical, routing (0 violations), DRC, LVS, frozen,
+Run 26 is `make eco THREADS=8` of commit a7b90e1 with release 1.0's stages up
+to date, then `signoff run signoff/tpe_eco.toml -j 10 --record` with the
+goals of commit bed1969, and the own checks (run list, runs 25 and 26). The
+ECO's configuration gave SIGNOFF PASS: 29 checks passed, with slack in both
+modes at SS, TT and FF, electrical, routing (0 violations), DRC, LVS, frozen,
 equiv, rtl (with the renamed registers), crossings, gatesim, bench (the
 snapshot case included), coverage, mutants (survivors 20, 97 and 98, as in
-release 1.0), power, IR drop and the other goals. `signoff/pending` is
-empty. The ECO is not signed off.
+release 1.0), power, IR drop and the goals among them
+(runs/signoff_run26_eco.txt). `signoff/pending` is empty.
 
-| Figure | Release 1.0 (run 14) | ECO (run 24, sign-off) |
+| Figure | Release 1.0 (run 14) | ECO (run 26, sign-off) |
 |---|---|---|
-| Setup at SS, func | +1.95 ps | +4.18 ps |
-| Hold at FF, func and shift | +2.09 ps | +2.12 ps |
-| Hold at SS | +11.1 ps | +11.1 ps |
-| Scan shift setup at SS | +868.3 ps | +872.7 ps |
-| Cells added, removed, resized, moved | | 101 (30 synchronizer flops, 64 patch gates, 2 slew and 5 hold buffers), 57 (5 event registers, 52 cells without load), 6, 0; 2 registers renamed |
-| Nets rerouted (sign-off's count) | | 306, against the target of 300 |
+| Setup at SS, func | +1.95 ps | +3.02 ps |
+| Hold at FF, func and shift | +2.09 ps | +3.21 ps |
+| Hold at SS | +11.1 ps | +13.0 ps |
+| Scan shift setup at SS | +868.3 ps | +872.5 ps |
+| Cells added, removed, resized, moved | | 102 (30 synchronizer flops, 64 patch gates, 4 slew and 4 hold buffers), 57 (5 event registers, 52 cells without load), 3, 0; 2 registers renamed |
+| Nets rerouted (sign-off's count) | | 268, against the target of at most 276 |
 | Router violations, DRC markers judged | 0, 0 | 0, 0 |
-| Worst transition at SS | within 320 ps | 303.6 ps (electrical passes) |
+| Worst transition at SS | within 320 ps | 313.6 ps (electrical passes) |
 | IR drop, VDD and VSS | 1.14%, 1.21% | 1.14%, 1.21% |
 | Power at TT, workload | 80.7 mW | 80.7 mW |
-| Placed cells, wire | 54,766, 532 mm | 54,810, 532 mm |
+| Placed cells, wire | 54,766, 532 mm | 54,811, 532 mm |
 
 Timing and power rest on the typical-only macro views and are estimates.
 
@@ -90,45 +87,40 @@ patch gates, removed the 5 event registers that the snapshot patch drops
 buffers) and 52 cells left without load, and swapped the masters of the
 handshake synchronizer's 2 stages. It gave `u_regs.event_q[3]_reg` and
 `u_regs.event_q[5]_reg`, which hold the next states of staging's
-`compare_valid` and `data_valid`, those registers' names. The repair added 2
-slew buffers and 5 hold buffers and changed the Vt of 4 cells. No start cell
-moved, and no clock trunk was routed again. The targets in
-`signoff/tpe_eco.toml` were written before the ECO ran, from the patches'
-cell-level difference; the net target starts from run 20's 274 rerouted nets
-for the reset-domain patch alone.
+`compare_valid` and `data_valid`, those registers' names. Each new cell
+stands on the nearest free site, at most 6.5 um from the centre of its
+neighbours, where its metal and cut shapes touch no wire that the ECO keeps.
+The repair added 4 slew buffers and 4 hold buffers and changed the Vt of 1
+cell. No start cell moved, and no clock trunk was routed again.
 
-Why the goal fails: sign-off counts the nets whose routing differs from
-release 1.0's final database, 306 in run 24. By the DEF files that it wrote,
-these are the 101 nets that are new, the 57 that are gone and 148 nets of
-release 1.0 that the ECO routed again.
-Run 21 came to 300. In runs 23 and 24 the edit's route rounds routed again
-10 nets of release 1.0 that the edit had not touched, since router-check
-markers named them beside a new wire and a round routes both nets of such a
-marker. A try that routed only the new net
-and kept the old one held behind a keep-out left the same 6 M2 corner
-markers through two rounds (run list, run 24). The target was written before
-the ECO ran and stands as written.
+The ECO's targets in `signoff/tpe_eco.toml` come from the patches'
+cell-level difference. The net target is 276: 250 for the reset-domain
+patch, from the nets of its added cells and changed pins, and 26 for what the
+snapshot patch adds. Sign-off counts 268 rerouted nets. By the DEF files
+that it wrote, 270 nets' routing differs from release 1.0: 102 new, 57 gone,
+96 of release 1.0 whose pins changed and 15 whose pins did not, 8 of these
+routed again by the route rounds beside a new wire (run list, run 26).
 
 The project's reset-domain check (`make rdc`), which the sign-off command
 does not replace, fails on release 1.0's synthesized netlist with three
 crossings, as it must: the core's copy of CTRL (`u_regs.cfg_q`) from
 `presetn`, and the snapshot's counters and status from `rst_n`. It passes on
 the ECO's synthesized netlist with one crossing left and allowed with its
-reason (`cfg_q` reading `send_ctrl`), run 24 for both netlists. Its fault
-script plants a crossing and sees it fail (this session's `make faults`).
+reason (`cfg_q` reading `send_ctrl`), run 26 for both netlists. Its fault
+script plants a crossing and sees it fail (`make faults`, after run 26).
 
-Own checks on run 24's database, all passed: the conformance report (0 on
-all three rules), the Vt mix (12.4% SLVT of 54,810 cells), the clock report,
+Own checks on run 26's database, all passed: the conformance report (0 on
+all three rules), the Vt mix (12.4% SLVT of 54,811 cells), the clock report,
 the four-state simulation of the patched RTL and of the final netlist, the
 scan shift simulation through all eight chains in the ECO's chain order, and
 the reset-domain check. The view checks (`make check-views`) passed:
 the GDS and netlist against what sign-off judged, the abstract's pins and
 open reserved tracks, both SDC files, the early models, and the timing
-models against the block's own timing, within 12 ps at every port (largest
-optimism 8.4 ps, input hold at SS, `inval_req_valid`; an estimate). The fault scripts (10 of 10) and both Murphi
-models passed in the same session, before runs 23 and 24; the fault scripts
-plant their faults in copies of release 1.0's database and netlists and of
-run 21's hand-off views.
+models against the block's own timing, within 10 ps at every port (largest
+optimism 8.3 ps, input hold at SS, `inval_req_valid`; an estimate). The
+fault scripts (10 of 10) and both Murphi models passed in the same session;
+the fault scripts plant their faults in copies of release 1.0's database,
+netlists and hand-off views.
 
 Not yet run: a clean-checkout `make signoff` of the release commit and
 `signoff run --release` on either configuration.
@@ -163,7 +155,7 @@ macros' typical-only views and are estimates.
 | Staged hit latency | at most 6 cycles | 5 | run 14, bench workload |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 14, sign-off |
 | Coverage | 90% of lines and branches | 100% (800 lines, 265 branches) | run 14, sign-off |
-| Timing models against the block | within the model check's 12 ps | largest optimism 8.5 ps (input hold, SS); outputs' earliest arrival within 6.6 ps (estimate) | run 14, `make check-views` |
+| Timing models against the block | within the model check's 10 ps | largest optimism 8.5 ps (input hold, SS); outputs' earliest arrival within 6.6 ps (estimate) | run 14, `make check-views` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars met, nothing pending | run 14 |
 
 ## Status
@@ -183,11 +175,11 @@ block's own timing included. No row of `signoff/pending` concerns release 1.0's
 configuration. The block is signed off.
 
 Open: release 1.1, the reset-domain ECO with the snapshot fix (see above).
-Its latest sign-off (run 24, commit 891c538) fails only the goal
-nets_rerouted, with 306 nets against the target of 300; every other check,
-rtl included, passes, and every own check and the view checks pass on its
-database. A clean-checkout `make signoff` and the release runs have not run
-on the ECO. The README's other figures come from run 14 (commit c040102).
+Its latest sign-off (run 26, commit a7b90e1) gives SIGNOFF PASS on the ECO's
+configuration, with nothing pending, and every own check and the view checks
+pass on its database. Release 1.1 is not cut: a clean-checkout `make
+signoff` and the release runs have not run on the ECO. The README's other
+figures come from run 14 (commit c040102).
 The weaknesses below are known and not fixed.
 
 The block is flat, so flat timing across a hierarchy does not apply to it. The
@@ -248,9 +240,14 @@ These were found by reasoning, probes or tests, and are not fixed.
   routed net or a cell's Vt is swapped, without any wire moving.
 - The ECO's held route does not report the end-of-line and corner rules
   between a held wire and a new one; only the router's check after each
-  round finds them, and the next round routes both nets again. A clock trunk
-  is never routed again: its marker's other net is routed behind a keep-out
-  of 0.1 um, which has cleared the one such marker that runs 23 and 24 met.
+  round finds them. The first round keeps a held net behind a keep-out of
+  0.1 um where its markers lie on M3 or above, and a clock trunk always; a
+  marker at pins, on M1 and M2, still has both nets routed again (8 nets of
+  release 1.0 in run 26).
+- The ECO sets a new cell on the nearest free site within 10 um of the
+  centre of its neighbours, not at that centre. In run 26 the worst
+  transition at SS came to 313.6 ps at a patch gate's input (limit 320 ps),
+  against 303.6 ps in run 24; its cause was not looked into.
 - Staged contents near an invalidation are checked by the hit rule only, not
   exactly. Beats whose tag-write cycle no lookup probes are checked only
   indirectly.
